@@ -1,0 +1,534 @@
+.. ============================================================================
+.. interface.rst : ports, registers and transfer formats of the array
+.. ============================================================================
+
+========================
+cgra_array interface
+========================
+
+The array is driven by four interfaces, all in the clk domain except the AXI4-Lite
+control port and the TAP. The 128-bit load port fills the SRAM banks and streams
+broadcast operands, the 64-bit result port returns the sums, the AXI4-Lite port
+holds the registers and the job queue, and the TAP starts memory BIST. Every port
+of ``cgra_array`` is on the west edge of the die. Numbers in this document use the
+flag order and number format of the specification.
+
+
+1 Ports of cgra_array
+=====================
+
+Table 1 lists the ports. The budget is the delay taken outside the array, as an
+input delay or an output delay against the port's clock, with a BUFx2 driver and
+a 10 fF load. A port on axi_clk is timed against axi_clk at the boundary.
+
+Table 1. cgra_array ports
+
+===============  ====  =====  ==========  ==========  ===============================================
+Port             Dir   Width  Clock       Budget      Notes
+===============  ====  =====  ==========  ==========  ===============================================
+clk              in    1                              core clock
+rst_n            in    1      async                   active low, synchronized in clk (2 flops)
+load_valid       in    1      clk         500 ps
+load_data        in    128    clk         500 ps
+load_ready       out   1      clk         500 ps
+result_valid     out   1      clk         450 ps
+result_data      out   64     clk         450 ps      0 whenever result_valid is 0
+result_ready     in    1      clk         450 ps
+axi_clk          in    1                              clk divided by 2
+axi_rst_n        in    1      async                   active low, synchronized in axi_clk (2 flops)
+axi_awaddr       in    12     axi_clk     1,000 ps
+axi_awprot       in    3      axi_clk     1,000 ps    ignored
+axi_awvalid      in    1      axi_clk     1,000 ps
+axi_awready      out   1      axi_clk     1,000 ps
+axi_wdata        in    32     axi_clk     1,000 ps
+axi_wstrb        in    4      axi_clk     1,000 ps
+axi_wvalid       in    1      axi_clk     1,000 ps
+axi_wready       out   1      axi_clk     1,000 ps
+axi_bresp        out   2      axi_clk     1,000 ps
+axi_bvalid       out   1      axi_clk     1,000 ps
+axi_bready       in    1      axi_clk     1,000 ps
+axi_araddr       in    12     axi_clk     1,000 ps
+axi_arprot       in    3      axi_clk     1,000 ps    ignored
+axi_arvalid      in    1      axi_clk     1,000 ps
+axi_arready      out   1      axi_clk     1,000 ps
+axi_rdata        out   32     axi_clk     1,000 ps
+axi_rresp        out   2      axi_clk     1,000 ps
+axi_rvalid       out   1      axi_clk     1,000 ps
+axi_rready       in    1      axi_clk     1,000 ps
+irq              out   1      axi_clk     1,000 ps    level, registered
+jtag_tck         in    1                              asynchronous to clk
+jtag_trst_n      in    1      async                   active low, resets the TAP asynchronously
+jtag_tms         in    1      jtag_tck    8 ns
+jtag_tdi         in    1      jtag_tck    8 ns
+jtag_tdo         out   1      jtag_tck    8 ns        changes on the falling edge of jtag_tck
+test_mode        in    1      static                  held by case analysis in each mode
+scan_en          in    1      clk         4 ns        shift mode
+scan_in          in    16     clk         4 ns        shift mode
+scan_out         out   16     clk         4 ns        shift mode
+===============  ====  =====  ==========  ==========  ===============================================
+
+A transfer on the load and result ports takes place at a rising edge of clk
+where valid and ready are both 1. result_valid, once asserted, stays asserted
+with result_data unchanged until the beat is taken, except across a core reset.
+The array accepts a load beat at any edge where both are 1 and makes no other
+assumption about load_valid.
+
+
+2 Register map
+==============
+
+The AXI4-Lite port holds 32-bit registers at byte addresses, with addr[1:0]
+ignored. Table 2 lists them. Every register lives in the clk domain and takes the
+reset value given here on a core reset.
+
+Table 2. Registers
+
+=============  ===========  ======  ============  ==========================================================
+Address        Name         Access  Reset         Function
+=============  ===========  ======  ============  ==========================================================
+0x000          ID           RO      0x43475241    identifies the array
+0x004          STATUS       RO      0x00000000    queue, activity and reset state
+0x008          IRQ_STATUS   RW1C    0x00000000    interrupt events
+0x00C          IRQ_ENABLE   RW      0x00000000    interrupt enables
+0x010          FLAGS        RW1C    0x00000000    sticky flags of the result words
+0x014          TILE_FLAGS   RO      0x00000000    each tile's sticky flags
+0x020          DESC0        RW      0x00000000    descriptor word 0 (staging)
+0x024          DESC1        RW      0x00000000    descriptor word 1
+0x028          DESC2        RW      0x00000000    descriptor word 2
+0x02C          PUSH         WO      reads 0       any write queues {DESC2, DESC1, DESC0}
+0x040          PERF_TERMS   RO      0x00000000    terms issued
+0x044          PERF_JOBS    RO      0x00000000    jobs completed
+0x048          PERF_BUSY    RO      0x00000000    clk cycles with STATUS.busy set
+0x04C          PERF_STALL   RO      0x00000000    clk cycles of stalls inside a job
+0x050          PERF_CLEAR   WO      reads 0       any write clears the four counters
+0x800-0xFFF    TILE window  RO      contexts      context words of every tile, read over the cfg bus
+=============  ===========  ======  ============  ==========================================================
+
+Table 3 gives the fields. Bits not listed read 0 and ignore writes.
+
+Table 3. Register fields
+
+============  =======  ============  ======================================================================
+Register      Bits     Field         Meaning
+============  =======  ============  ======================================================================
+STATUS        [2:0]    entries       queue entries, 0 to 4
+STATUS        [3]      busy          queue not empty, or a term, drain, merge, chain word or result beat in flight
+STATUS        [4]      mbist         MBIST running
+STATUS        [5]      reset         the core or any tile is in reset
+STATUS        [6]      overwritten   banks overwritten by MBIST, the same bit as IRQ_STATUS[2]
+IRQ_STATUS    [0]      DONE          a job's last result beat was accepted on the result port
+IRQ_STATUS    [1]      ERROR         a PUSH was rejected
+IRQ_STATUS    [2]      BIST          an MBIST run started, so the banks are overwritten
+IRQ_ENABLE    [2:0]    enable        irq = OR of (IRQ_STATUS and IRQ_ENABLE), registered in axi_clk
+FLAGS         [2:0]    flags         sticky OR of the flags of every result word that left tile 7
+TILE_FLAGS    [23:0]   tile t        bits [3t+2:3t] = status_flags of tile t
+PERF_TERMS    [31:0]   count         one per term issued to the array
+PERF_JOBS     [31:0]   count         one per DONE event
+PERF_BUSY     [31:0]   count         one per clk cycle with STATUS.busy = 1
+PERF_STALL    [31:0]   count         one per clk cycle in which a job has issued its first term but not its last, and issues no term
+============  =======  ============  ======================================================================
+
+A job leaves the queue when the sequencer starts it, a bank load when its last
+beat is written, and a tile write when it has taken effect. The counters are 32
+bits wide and wrap.
+
+Write strobes apply per byte to the RW and RW1C registers. PUSH and PERF_CLEAR
+act on any write, whatever the strobes.
+
+A TILE window address selects tile t = addr[10:8] and the tile cfg word address
+addr[7:2] (0x00 to 0x3F, the context words). A context index at or above
+CONTEXT_DEPTH reads 0.
+
+One write and one read are handled at a time. AW and W may arrive in either
+order, and B follows both. Table 4 gives the responses.
+
+Table 4. AXI responses
+
+=========================================================  ==========  ===========================================
+Access                                                     Response    Effect
+=========================================================  ==========  ===========================================
+any access not listed below                                OKAY (0)    as the register map
+read of an unmapped address                                SLVERR (2)  data 0
+write to an unmapped address                               SLVERR      ignored
+write to a RO register or to the TILE window               SLVERR      ignored
+read of PUSH or PERF_CLEAR                                 OKAY        data 0
+PUSH with the queue full                                   SLVERR      nothing queued, IRQ_STATUS.ERROR set
+PUSH with an invalid descriptor                            SLVERR      nothing queued, IRQ_STATUS.ERROR set
+access accepted and then cut off by a core reset           SLVERR      see section 8.4
+=========================================================  ==========  ===========================================
+
+
+3 Descriptors
+=============
+
+An entry is written into DESC0 to DESC2 and queued by a write to PUSH. DESC0 to
+DESC2 keep their values after a push. DESC0[1:0] gives the kind: 0 job, 1 bank
+load, 2 tile write, 3 invalid. Bits not listed are ignored.
+
+3.1 Job
+-------
+
+Table 5 gives the fields of a job.
+
+Table 5. Job descriptor
+
+============  =======================  ==================================================================
+Bits          Field                    Values
+============  =======================  ==================================================================
+DESC0[1:0]    kind                     0
+DESC0[4:2]    broadcast source         0 none (+0), 1 load stream, 2 bank lane 0, 3 bank lane 1, 4 bank alternating lanes, 5 to 7 invalid
+DESC0[7:5]    broadcast bank b         0 to 7, for sources 2 to 4
+DESC0[8]      merge mode               0 reduce, 1 collect
+DESC0[9]      repeat                   1: each address is read for two successive terms
+DESC0[13:10]  context index            below CONTEXT_DEPTH, else invalid
+DESC0[24:16]  n                        terms, 1 to 256, else invalid
+DESC1[7:0]    start                    first address
+DESC1[15:8]   stride                   address step
+============  =======================  ==================================================================
+
+Term k reads address (start + stride x a) mod 256 in all eight banks at once,
+with a = k, or a = k div 2 when repeat is set. Tile t gets bank t's 64-bit word
+as bank_data, with lane 0 in bits [31:0] and lane 1 in bits [63:32]. The
+broadcast of term k is taken from bank b's word of the same read, as Table 6
+shows.
+
+Table 6. Broadcast of term k
+
+======  ==================================================================
+Source  Value
+======  ==================================================================
+0       +0
+1       lane (k mod 4) of the job's stream beat k div 4
+2       lane 0 of bank b
+3       lane 1 of bank b
+4       lane 0 of bank b for even k, lane 1 for odd k
+======  ==================================================================
+
+3.2 Bank load
+-------------
+
+Table 7 gives the fields of a bank load, which fills banks 2p and 2p+1.
+
+Table 7. Bank load descriptor
+
+============  =======================  ==============================================
+Bits          Field                    Values
+============  =======================  ==============================================
+DESC0[1:0]    kind                     1
+DESC0[3:2]    bank pair p              0 to 3
+DESC0[24:16]  beats                    1 to 256, else invalid
+DESC1[7:0]    start                    first address
+DESC1[15:8]   stride                   address step
+============  =======================  ==============================================
+
+Beat i writes address (start + stride x i) mod 256.
+
+3.3 Tile write
+--------------
+
+Table 8 gives the fields of a tile write, which writes one tile cfg word in every
+selected tile. It sets contexts and clears tile flags (cfg address 0x40).
+
+Table 8. Tile write descriptor
+
+============  =======================  ==============================================
+Bits          Field                    Values
+============  =======================  ==============================================
+DESC0[1:0]    kind                     2
+DESC1[7:0]    tile mask                bit t selects tile t, 0 is invalid
+DESC1[15:8]   cfg address              tile cfg word address (section 7.2)
+DESC2[31:0]   data                     the word written
+============  =======================  ==============================================
+
+
+4 Load port
+===========
+
+The load port carries two kinds of beat, and which one it takes follows the
+queue. Table 9 gives their formats.
+
+Table 9. Load beats
+
+=======  ==============  ==========================================================
+Beat     Bits            Content
+=======  ==============  ==========================================================
+bank     [63:0]          word for bank 2p
+bank     [127:64]        word for bank 2p+1
+stream   [32j+31:32j]    broadcast of term 4m+j of the job, for beat m and lane j
+=======  ==============  ==========================================================
+
+load_ready is 1 only when the head entry is a bank load that is accepting beats,
+or when a running job broadcasts from the stream and the stream buffer has room.
+It is 0 while the core or any tile is in reset and while MBIST runs. A stream job
+of n terms takes exactly ceil(n/4) beats, and the unused lanes of its last beat
+are dropped. Stream beats are accepted for a job from when the sequencer starts
+it until its last beat.
+
+
+5 Result port
+=============
+
+Result beats leave in job order. Table 10 gives their formats.
+
+Table 10. Result beats
+
+=======  =====  ==========  ==========================================================
+Mode     Beats  Bits        Content
+=======  =====  ==========  ==========================================================
+reduce   1      [31:0]      sum
+reduce          [34:32]     flags of the sum
+reduce          [63:35]     0
+collect  8      [31:0]      PE0 sum of tile j, in beat j
+collect         [63:32]     PE1 sum of tile j, in beat j
+=======  =====  ==========  ==========================================================
+
+The flags of collect-mode words reach only the FLAGS register.
+
+
+6 TAP and MBIST
+===============
+
+6.1 Instructions
+----------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads
+4'b0001, and after Test-Logic-Reset the instruction is IDCODE. Data registers
+shift LSB first out of jtag_tdo. Table 11 lists the instructions.
+
+Table 11. TAP instructions
+
+=======  ==============  ========  =================================================================
+Code     Instruction     DR bits   Data register
+=======  ==============  ========  =================================================================
+0001     IDCODE          32        0x0C6A0001
+1000     MBIST_CONTROL   1         Capture-DR loads the current request, Update-DR sets the request level
+1001     MBIST_STATUS    10        read only, see Table 12
+1111     BYPASS          1         captures 0
+others   BYPASS          1         captures 0
+=======  ==============  ========  =================================================================
+
+The IDCODE holds version 0 in bits [31:28], part number 0xC6A0 in bits [27:12],
+manufacturer 0 in bits [11:1] and 1 in bit 0. The manufacturer field is set at
+chip integration. The request level keeps its value while other instructions
+run, and Test-Logic-Reset (by TMS or jtag_trst_n) sets it to 0.
+
+6.2 MBIST status
+----------------
+
+Table 12 gives MBIST_STATUS.
+
+Table 12. MBIST_STATUS
+
+=======  ======  ==================================================================
+Bits     Field   Meaning
+=======  ======  ==================================================================
+[0]      done    the last run completed
+[1]      busy    a run is in progress
+[9:2]    fail    bit 2+t: a read of SRAM t mismatched in the last completed run
+=======  ======  ==================================================================
+
+The status is held stable in the clk domain. A run starts with busy = 1,
+done = 0 and fail = 0, and ends with busy = 0 and done = 1. A falling request,
+including one caused by a TAP reset, aborts a run and leaves busy, done and fail
+at 0. done and fail stay until the next start or a core reset. The TAP reads
+busy and done through two-flop synchronizers and captures fail as 0 unless the
+synchronized done is 1.
+
+A run starts when the synchronized request is 1, the request has been seen 0
+since the last core reset or run, and the array is idle: the queue is empty and
+no term, drain, merge, chain word or stream beat is in flight. A completed run
+leaves every bank word at 0, and an aborted run leaves the banks undefined.
+
+
+7 Ports of cgra_tile
+====================
+
+7.1 Ports
+---------
+
+Table 13 lists the tile ports by edge. Every input except nbr_in_valid and
+nbr_in_data is registered at the tile edge, and every output comes from a
+register. Link in and link out are the input and output shares of the link
+budget in section 8.2 of the specification. Half a cycle is 555 ps, counted
+inside the tile.
+
+Table 13. cgra_tile ports
+
+===============  ===  =====  =====  ======  ==========  ============================================
+Port             Dir  Width  Edge   Clock   Budget      Notes
+===============  ===  =====  =====  ======  ==========  ============================================
+chain_in_valid   in   1      west   clk     link in
+chain_in_last    in   1      west   clk     link in
+chain_in_data    in   32     west   clk     link in
+chain_in_flags   in   3      west   clk     link in
+chain_in_ready   out  1      west   clk     link out
+nbr_in_valid     in   1      west   clk     link in     not registered at the edge
+nbr_in_data      in   32     west   clk     link in     not registered, goes through the switchbox
+chain_out_valid  out  1      east   clk     link out
+chain_out_last   out  1      east   clk     link out
+chain_out_data   out  32     east   clk     link out
+chain_out_flags  out  3      east   clk     link out
+chain_out_ready  in   1      east   clk     link in
+nbr_out_valid    out  1      east   clk     link out    set once PE1 has loaded a term since reset
+nbr_out_data     out  32     east   clk     link out    PE1's forward register (raw A)
+clk              in   1      south
+rst_n            in   1      south  clk     half cycle  synchronous, active low
+chain_head       in   1      south  static              1 on tile 0, 0 elsewhere
+bank_data        in   64     south  clk     half cycle  operands of the term issued a cycle earlier
+bcast_data       in   32     south  clk     half cycle  as bank_data
+issue_valid      in   1      south  clk     half cycle  0 is a bubble
+issue_first      in   1      south  clk     half cycle  term 0
+issue_last       in   1      south  clk     half cycle  term n-1
+issue_context    in   4      south  clk     half cycle  context index of the job
+issue_mode       in   2      south  clk     half cycle  [0] merge mode, [1] job tag
+issue_count      in   9      south  clk     half cycle  n, stable over all terms of the job
+cfg_valid        in   1      south  clk     half cycle
+cfg_write        in   1      south  clk     half cycle
+cfg_addr         in   8      south  clk     half cycle  tile cfg word address
+cfg_wdata        in   32     south  clk     half cycle
+cfg_rdata        out  32     south  clk     half cycle  0 unless cfg_rvalid
+cfg_rvalid       out  1      south  clk     half cycle
+status_flags     out  3      south  clk     half cycle  the FLAGS register
+test_mode        in   1      south  static              held by case analysis
+scan_en          in   1      south  clk     half cycle
+scan_in          in   2      south  clk     half cycle  shift mode
+scan_out         out  2      south  clk     half cycle  shift mode, 0 in RTL
+===============  ===  =====  =====  ======  ==========  ============================================
+
+7.2 Tile registers
+------------------
+
+The cfg port addresses 32-bit words. Table 14 gives the map.
+
+Table 14. Tile cfg map
+
+===========  ======  ===============================================================================
+Address      Access  Content
+===========  ======  ===============================================================================
+0x00-0x3F    RW      context word: address bit 5 = PE, bits [4:1] = index, bit 0 = word (reset 0)
+0x40         RW1C    FLAGS [2:0]: sticky flags of every FMA, merge and chain addition (reset 0)
+others       RO      read 0, writes ignored
+===========  ======  ===============================================================================
+
+7.3 Pin timing
+--------------
+
+The issue signals of a term are at the tile pins one clk cycle before its
+bank_data and bcast_data. issue_first marks term 0 and issue_last term n-1, and
+both are set when n = 1. issue_mode[1] toggles from each job to the next.
+
+A read (cfg_valid = 1, cfg_write = 0) returns cfg_rvalid = 1 with cfg_rdata
+exactly 2 cycles after the pins carry the request. A write takes effect on the
+context store before any term whose issue signals reach the pins 2 or more
+cycles after the write.
+
+rst_n must be low at the pins for at least 3 cycles. While it is low,
+chain_in_ready and chain_out_valid are 0.
+
+
+8 Outcomes of colliding requests
+================================
+
+This section gives the outcome wherever two requests can meet on one address or
+resource, or states that the order is free.
+
+8.1 Queue entries
+-----------------
+
+Table 15 gives the outcomes between queue entries.
+
+Table 15. Entries that meet
+
+=================================================  ===================================================================
+Case                                               Outcome
+=================================================  ===================================================================
+bank load queued behind a job on the same banks    the job reads the old words for every term, then the load's beats are taken
+job queued behind a bank load                      the job reads the new words
+two bank loads on one address                      the later entry's word remains
+one bank load whose beats repeat an address        the later beat's word remains (stride 0, for example)
+tile write queued behind a job                     the job uses the old value for every term, later jobs the new one
+two tile writes to one cfg address                 the later entry's value remains
+stream job followed by a bank load                 all ceil(n/4) stream beats are taken before the first bank beat
+bank load followed by a stream job                 all bank beats are taken before the first stream beat
+two stream jobs                                    the first job's beats, then the second's, with no lane shared
+PUSH while results wait on result_ready = 0        accepted while the queue has room, jobs start as credits allow
+=================================================  ===================================================================
+
+8.2 Registers
+-------------
+
+Table 16 gives the outcomes between register accesses and events.
+
+Table 16. Register accesses that meet
+
+=====================================================  ==================================================================
+Case                                                   Outcome
+=====================================================  ==================================================================
+two writes to one register                             applied in the order accepted, so the later value remains
+read and write to one register, both outstanding       the read returns the old or the new value, and the order is free
+read accepted after a write's B response               returns the written value
+PUSH and writes to DESC0 to DESC2                      the entry holds the values of every DESC write accepted before the PUSH and of none after it
+event and a W1C write on one bit in one cycle          the bit is set
+event and PERF_CLEAR in one cycle                      the counter reads 0 after the clear
+TILE window read during queued tile writes             queued tile writes have priority on the cfg bus, and a window read waits
+TILE window read after a tile write on one address     returns the written value once the write has used the cfg bus
+TILE window read while a tile write waits in queue     returns the old value
+=====================================================  ==================================================================
+
+8.3 MBIST and traffic
+---------------------
+
+Table 17 gives the outcomes between MBIST and other work.
+
+Table 17. MBIST against traffic
+
+======================================  ===========================================================================
+Case                                    Outcome
+======================================  ===========================================================================
+request during a job                    the run waits until the array is idle, and the job's results are correct
+request during a bank load              the run waits until the load has retired and the queue is empty
+request while jobs are queued           the run waits until every queued entry has finished, including entries pushed meanwhile
+PUSH during a run                       accepted while the queue has room, and the entry waits for the end of the run
+load beat during a run                  not accepted (load_ready is 0)
+result beats during a run               leave normally
+register or TILE window access          served normally
+request held at 1 after a run           no new run until the request has been seen at 0
+======================================  ===========================================================================
+
+8.4 Resets
+----------
+
+Table 18 gives what each reset alone does to traffic, and the outcome of an
+access in the first cycle after it ends.
+
+Table 18. Resets in mid-traffic
+
+===================================  ================================================================================
+Case                                 Outcome
+===================================  ================================================================================
+rst_n during a job                   the job and every queued entry are dropped, and no result beat of them appears
+rst_n with result beats waiting      result_valid falls and the beats are dropped
+rst_n during a bank load             load_ready falls, and the written beats stay in the banks
+rst_n with an AXI access accepted    answered with SLVERR, a PUSH queues nothing
+rst_n with B or R valid              the response stays valid until taken
+rst_n, new AXI requests              no AW, W or AR is accepted while the core or any tile is in reset
+rst_n during MBIST                   the run aborts, the status clears, and no new run starts until the request has been seen at 0
+first cycle after rst_n ends         an AXI access is held off by ready until the AXI side sees the core and tiles out of reset, then completes with OKAY from reset values
+axi_rst_n during a write             abandoned with no response, and the write may or may not have taken effect
+axi_rst_n during a read              abandoned with no response
+axi_rst_n, core side                 queued and running jobs, loads, results and every register continue unchanged
+axi_rst_n and irq                    irq is 0 during the reset and follows IRQ_STATUS and IRQ_ENABLE after it
+first cycle after axi_rst_n ends     an access is accepted when the crossing has reopened, and completes normally
+jtag_trst_n during MBIST             the request drops and the run aborts
+jtag_trst_n otherwise                jobs, loads and the AXI port are not affected, and the MBIST status is kept
+first cycle after jtag_trst_n ends   the TAP is in Test-Logic-Reset with IDCODE selected
+===================================  ================================================================================
+
+An access held off after a reset is never lost or refused, because the ready
+signals only delay it.
+
+8.5 AXI errors
+--------------
+
+The error responses are given in Table 4. A rejected or erroneous access changes
+no register except IRQ_STATUS.ERROR for a rejected PUSH.

@@ -1,0 +1,656 @@
+.. ============================================================================
+.. specification.rst : architecture, floorplan and clocking of the array
+.. ============================================================================
+
+===========================
+cgra_array specification
+===========================
+
+The array is the FP32 multiply-add engine of the angle-estimation stage of an
+imaging-radar processor, which carries four copies of it. It computes the
+covariance and beamforming products of that stage as reductions on 16
+processing elements (PEs), held in eight identical tiles of two PEs each.
+Operands come from eight single-port 256x64 SRAMs, one for each tile, which a
+128-bit load port fills between jobs. Every PE issues one fused multiply-add
+per cycle, so the array sustains 16 FMAs per cycle between bank loads. The PE
+sums are merged along a chain of tiles and leave through a 64-bit result port.
+An AXI4-Lite port configures the array and queues its work, and an IEEE 1149.1
+TAP starts memory BIST and reads its result.
+
+The target is ASAP7 at 900 MHz at the slow corner (SS, 0.63 V, 100 C), with hold
+closed at FF as well. Ports, registers and the outcomes of colliding requests
+are specified in the interface document, and integration in the integration
+notes.
+
+
+1 Structure
+===========
+
+The design has two levels. The tile ``cgra_tile`` is hardened once and placed
+eight times. The top ``cgra_array`` holds the tiles, the SRAMs with their
+address generators, the spine and the control block. Table 1 gives the planned
+sizes.
+
+Table 1. Planned sizes
+
+=================  =============  ======================================
+Level              Copies         Planned instances
+=================  =============  ======================================
+cgra_tile          8              25,000 each
+cgra_array (own)   1              15,000, plus eight SRAM macros
+Total                             215,000
+=================  =============  ======================================
+
+The SRAM is the kit's ``fakeram_256x64`` abstract model (16.7 by 42 um), so every
+figure that rests on its timing or power is an estimate.
+
+
+2 Processing element
+====================
+
+A PE contains an operand switchbox, a five-stage FMA, the five partial
+accumulators that live in the FMA loop, and a context store.
+
+2.1 Operation
+-------------
+
+A job has n terms (1 to 256), numbered k = 0 to n-1. Term k computes::
+
+    partial[k mod 5] = fma(A'(k), B(k), addend)
+
+The addend is +0 for k < 5, so each partial starts from +0, and is otherwise the
+value of partial[k mod 5] after term k-5. A'(k) is A(k) with its sign inverted
+when the context's negate bit for the parity of k is set. Partials p(j) with
+j >= n are +0. The PE sum is::
+
+    ((p0 + p1) + (p2 + p3)) + p4
+
+where each + is one FP32 addition. The PE flags are the OR of the flags of every
+FMA of the job in that PE and of its four merge additions.
+
+The interleaved accumulation follows the reference on reduced-precision matrix
+engines, "RedMulE: A Mixed-Precision Matrix-Matrix Operation Engine for Flexible
+and Energy-Efficient On-Chip Linear Algebra and TinyML Training Acceleration"
+(Section 4.3 and Fig. 6d).
+
+2.2 Number format
+-----------------
+
+Numbers are IEEE 754 binary32 with round to nearest even only. The FMA, the merge
+adders and the chain adders follow the same rules:
+
+* A subnormal input (exponent field 0, mantissa nonzero) reads as a zero of the
+  same sign.
+* The result a*b + c is computed exactly and rounded once to 24 bits with an
+  unbounded exponent.
+* Tininess is detected after rounding. A rounded nonzero magnitude below
+  2^-126 gives a zero of the same sign as the rounded value and sets underflow.
+  A value that rounds up to exactly 2^-126 is not tiny, and an exact zero result
+  never sets underflow.
+* A rounded magnitude of 2^128 or more gives an infinity of the same sign and
+  sets overflow.
+* Every NaN result is the quiet NaN 0x7FC00000. Invalid is set for inf * 0 in
+  either order (whatever c is), for a product infinity added to an addend
+  infinity of the opposite sign, and for any signaling NaN input (exponent 0xFF,
+  mantissa nonzero, mantissa bit 22 clear). A quiet NaN input gives 0x7FC00000
+  without the flag, unless inf * 0 also holds.
+* Other infinite results follow IEEE 754 without a flag (inf * x + c = inf for
+  finite c).
+* When a*b + c is exactly zero the result is +0, except that it is -0 when the
+  product sign and the sign of c are both negative, as in (-0) + (-0).
+* The three flags are always ordered flags[0] invalid, flags[1] overflow,
+  flags[2] underflow.
+* An adder computes a + b as exactly fma(a, 1.0, b).
+* The negate bit inverts the sign of a before the product, also for zeros and
+  NaNs, so the FMA computes fma(-a, b, c).
+
+2.3 Operand switchbox
+---------------------
+
+Each of A and B has a 3-bit select, one for even k and one for odd k. Table 2
+lists the sources.
+
+Table 2. Switchbox sources
+
+====  ======================  ================================================
+Code  Source                  Value for term k
+====  ======================  ================================================
+0     bank lane 0             bank_data[31:0] of term k
+1     bank lane 1             bank_data[63:32] of term k
+2     broadcast               bcast_data of term k
+3     previous broadcast      bcast_data of term k-1 of this job, +0 for k = 0
+4     neighbor                upstream PE's raw A of term k-1, +0 for k = 0 or nbr_in_valid = 0
+5     own forward             this PE's raw A of term k-1, +0 for k = 0
+6     context constant        word 1 of the context entry
+7     zero                    +0
+====  ======================  ================================================
+
+The raw A is the selected value before the negate bit is applied. The upstream
+PE of PE1 is PE0 of the same tile, and the upstream PE of PE0 in tile t is PE1
+of tile t-1, reached over nbr_in. Tile 0's nbr_in is tied to zero. The hop from
+a forward register to the next PE's operand register takes one cycle through
+the 8:1 multiplexer, also between tiles, so nbr_in is not registered at the tile
+edge.
+
+2.4 Context store
+-----------------
+
+Each PE has CONTEXT_DEPTH context entries of two 32-bit words, and the job's
+context index selects one entry for all of its terms. The store is read one
+cycle ahead of the operands, so a job can switch the switchbox without idle
+cycles, as in the run-time dataflow reconfiguration of TinyVers ("TinyVers: A
+Tiny Versatile System-on-chip with State-Retentive eMRAM for ML Inference at the
+Extreme Edge", Section IV-B, Dataflow Reconfiguration). Table 3 gives the layout of an entry. Both words
+reset to 0.
+
+Table 3. Context entry
+
+======  =======  ==========================================
+Word    Bits     Field
+======  =======  ==========================================
+0       [2:0]    even k, select A
+0       [5:3]    even k, select B
+0       [6]      even k, negate
+0       [7]      reserved
+0       [10:8]   odd k, select A
+0       [13:11]  odd k, select B
+0       [14]     odd k, negate
+0       [31:15]  reserved
+1       [31:0]   context constant
+======  =======  ==========================================
+
+Reserved bits read 0 and ignore writes, so an entry stores 47 bits.
+
+The complex covariance x * conj(y) shows the intended use of the parity fields.
+x = a + jb is held in the bank lanes (real part in lane 0), and y = c + jd comes
+from bank b with alternating broadcast lanes. The job reads every address twice
+(repeat) and has n = 2 x samples. Table 4 gives the two contexts.
+
+Table 4. Contexts for x * conj(y)
+
+=========  =========================  ==================================  ========
+PE         Even k                     Odd k                               Sum
+=========  =========================  ==================================  ========
+real       A = lane 0, B = broadcast  A = lane 1, B = broadcast           ac + bd
+imaginary  A = lane 1, B = broadcast  A = lane 0, B = broadcast, negate   bc - ad
+=========  =========================  ==================================  ========
+
+2.5 FMA pipeline
+----------------
+
+The FMA has five register stages, and its result register feeds the addend
+select of the first stage, so the accumulate loop closes in exactly five cycles
+and holds the five partials in flight. Table 5 gives the planned split.
+
+Table 5. FMA stages
+
+=====  =======================================================================
+Stage  Work
+=====  =======================================================================
+S1     Booth recoding, partial products, exponent difference, addend select
+S2     compression tree, addend alignment shift
+S3     final addition, leading-zero anticipation
+S4     normalization shift
+S5     rounding, special values, result register
+=====  =======================================================================
+
+The operand and forward registers load only with a valid term. The FMA stages
+advance with a valid term. After a job's last term they also advance (drain)
+until the next job's first term has entered, and from then on the next job's
+terms push the last partials out. In every other cycle all stages hold, under a
+clock gate whose enable is also forced by reset so that gated flops take their
+reset values. Each slot carries a job tag and its partial index, and the merge
+takes partial k only for k < n. A term therefore lands in partial k mod 5
+whatever the bubbles, and results are bit-identical with and without them.
+
+
+3 Tile
+======
+
+The tile contains two PEs, the merge unit, the configuration port, the flags
+register and a two-entry skid buffer on the chain in each direction. Every input
+except nbr_in is registered at the tile edge, and every output comes from a
+register.
+
+3.1 Merge
+---------
+
+The merge unit shares a few pipelined FP32 adders (about three, latency 3
+cycles) between the PE sums, the tile sum and the chain sum. The addition order
+is fixed, so the reference model and the RTL agree bit for bit:
+
+* PE sum: ((p0 + p1) + (p2 + p3)) + p4.
+* Tile sum: PE0 sum + PE1 sum.
+* Reduce chain word: the tile sum on the head tile, and chain_in + tile sum on
+  every other tile.
+
+3.2 Chain protocol
+------------------
+
+The link carries 32-bit data, 3 flag bits and a last bit with valid and ready.
+chain_head is tied high only on tile 0 and tells that tile not to wait for
+upstream words. Table 6 gives the words that a tile sends per job.
+
+Table 6. Chain words per job
+
+=======  ===============================================  ======================================
+Mode     Words sent by tile t                             Flags of an own word
+=======  ===============================================  ======================================
+reduce   one word with last = 1                           upstream word's flags (not on the head), both PE flags, tile and chain addition flags
+collect  upstream words unchanged with last cleared,      that PE's flags
+         then PE0 sum, then PE1 sum with last = 1
+=======  ===============================================  ======================================
+
+The head tile sends only its own words. Because no combinational path spans two
+tiles, each link is a register-to-register path through one channel.
+
+3.3 Pending sums
+----------------
+
+A tile holds one pending tile sum (reduce) or two PE sums (collect) for one job.
+The spacing rule of section 4.4 guarantees that the next job's sums are written
+only after the pending ones have left.
+
+3.4 Configuration and flags
+---------------------------
+
+The cfg port writes and reads the context stores and the flags register. The
+flags register is the sticky OR of the flags of every FMA, merge addition and
+chain addition in the tile, and drives status_flags. It only feeds the array's
+TILE_FLAGS register, while the flags of each job travel with its sums. A reset of
+the tile clears all control state, contexts, flags, pending sums and skid
+buffers.
+
+
+4 Top level
+===========
+
+4.1 Units
+---------
+
+Table 7 lists the units of the top level.
+
+Table 7. Top-level units
+
+======================  ==============================================================
+Unit                    Function
+======================  ==============================================================
+SRAM wrapper (8)        fakeram_256x64 behind a wrapper with the BIST multiplexer
+Address generator (8)   load and compute addresses for one bank
+Spine                   pipelined buses along the central row for load data, broadcast, issue and cfg
+Sequencer               job queue, issue, spacing and result credits
+Load port               128-bit valid/ready, bank beats and stream beats
+Result buffer           16 beats in front of the 64-bit result port
+AXI4-Lite slave         protocol and the clk to axi_clk crossing
+Register block          registers, PUSH, counters and the TILE window
+MBIST controller        March C- on all eight SRAMs at once, one fail flag per SRAM
+TAP                     IEEE 1149.1 controller with IDCODE, BYPASS and MBIST access
+Reset synchronizers     rst_n and axi_rst_n, each in its own domain
+======================  ==============================================================
+
+4.2 Queue and ordering
+----------------------
+
+The queue holds 4 entries in the clk domain and runs them strictly in order.
+An entry is a job, a bank load or a tile write, and its descriptor is copied
+into clk registers when it is pushed. The descriptor formats are given in the
+interface document. The ordering rules are:
+
+* A bank load accepts beats only at the head of the queue and after every
+  earlier job has issued its last term. It retires after its last beat is
+  written.
+* A tile write waits until every earlier job has issued its last term, and takes
+  effect before any later job's first term.
+* Stream beats are accepted only for a running job that broadcasts from the load
+  stream.
+
+The load port therefore never needs a tag, because bank beats and stream beats
+arrive in queue order.
+
+4.3 Issue and credits
+---------------------
+
+Terms issue one per cycle. All eight banks are read at the same address in the
+same cycle, and tile t gets bank t's word. Bubbles come only from the load
+stream (no beat yet), from the credit check and from the spacing rule. A job
+starts only when the result buffer has room for all of its results (reduce 1
+beat, collect 8), counting results of earlier jobs still to come, so result_ready
+low never stalls the tiles. Credits are checked one job ahead, so that 256-term
+jobs follow each other with no gap.
+
+4.4 Job spacing
+---------------
+
+A job's first term issues no earlier than the cycle after the previous job's
+last term, and its last term issues no earlier than JOB_GAP = 48 cycles after
+the previous job's last term. The sequencer inserts bubbles before the first
+term as needed.
+
+The rule counts from last terms because a job's sums appear at a fixed latency
+after its last term. A rule that only spaced job starts lets a long job be
+followed by a short one whose sums trail by a cycle. The longest hold of a
+pending sum is in tile 7. In reduce mode its tile sum waits for seven chain hops
+of 5 cycles, 35 cycles in all. In collect mode its two PE sums wait behind 14
+upstream words, about 30 cycles. JOB_GAP = 48 covers the longer wait with 13
+cycles of margin for the skid buffers and the shared merge adders. Jobs of 48
+terms or more are not slowed by the rule.
+
+4.5 Operand path
+----------------
+
+A bank read reaches the FMA operand register at the fourth clock edge after the
+SRAM read edge (the requirement allows five). Table 8 lists the edges.
+
+Table 8. Bank read to operand register
+
+====  ==================================================================
+Edge  Register
+====  ==================================================================
+1     bank register beside the SRAM
+2     spine register at the central column (broadcast select, or a matching register for the local lanes)
+3     tile port register
+4     PE operand register
+====  ==================================================================
+
+The issue stream is delay-matched along the spine and reaches every tile port
+one cycle ahead of its operands, so that the context store is read in time.
+
+4.6 Latency
+-----------
+
+Table 9 gives the planned latency of a 256-term reduce job on an idle array,
+counted from the first SRAM read edge. A single job is not delayed by the
+spacing rule. The figures are planned, not measured.
+
+Table 9. Latency of a 256-term reduction (planned)
+
+====================================================  ==========
+Step                                                  Clk cycle
+====================================================  ==========
+first term in the operand register                    4
+last term in the operand register                     259
+last partial out of the FMA                           264
+PE sums, three adder levels                           274
+tile sums, PE0 + PE1                                  278
+word leaves tile 7, 8 tiles at 5 cycles               318
+result_valid                                          321
+====================================================  ==========
+
+From the PUSH write, about 9 more cycles pass before the first SRAM read (the
+write crosses into clk, the queue starts the job, and the address generators
+issue the read), so reduction_cycles is planned at about 330.
+
+Behind another job, a job's results follow the previous job's by the larger of
+its term count and JOB_GAP, as Table 10 shows for back-to-back jobs without
+stream bubbles.
+
+Table 10. Spacing of back-to-back jobs (planned)
+
+======  ==========================  ==================
+Terms   Cycles between last terms   FMAs per cycle
+======  ==========================  ==================
+1       48                          0.33
+16      48                          5.3
+48      48                          16
+256     256                         16
+======  ==========================  ==================
+
+
+5 Clocks and resets
+===================
+
+5.1 Clocks
+----------
+
+Table 11 lists the clocks.
+
+Table 11. Clocks
+
+==========  ===============================  ===========  ========================================
+Clock       Source                           Period       Logic
+==========  ===============================  ===========  ========================================
+clk         port clk                         1.111 ns     tiles, SRAMs, spine, sequencer, ports, MBIST
+axi_clk     port axi_clk, clk divided by 2   2.222 ns     AXI4-Lite slave
+jtag_tck    port jtag_tck                    20 ns        TAP
+==========  ===============================  ===========  ========================================
+
+axi_clk is generated outside the array, and its rising edges coincide with every
+other rising edge of clk. The constraints define it as a generated clock of clk
+at its own port, so the AXI port is timed against axi_clk and the crossings
+between clk and axi_clk are timed paths with no synchronizers. The allowed skew
+between the two clock ports is given in the integration notes and is added as
+uncertainty between the clocks. The axi_clk tree is built to the latency of clk
+at the control block. A write crosses into clk as a toggle or pointer, never as
+a one-cycle strobe, and core events reach the AXI side as sticky levels or
+counters. A crossing is closed while either side is in reset, and when it
+reopens the receiver loads the sender's current value without acting on it.
+
+jtag_tck is asynchronous. The MBIST request crosses into clk as a level through
+a two-flop synchronizer, and the MBIST status is held stable and read in
+jtag_tck through two-flop synchronizers, with the fail flags taken only when the
+synchronized done is set.
+
+5.2 Resets
+----------
+
+rst_n and axi_rst_n are synchronized by two flops in their own domains and used
+as synchronous resets, because the scan flops of ASAP7 have no reset pin. In
+test mode the synchronizers are bypassed. The top passes the synchronized core
+reset to each tile's rst_n through one register. jtag_trst_n resets the TAP
+asynchronously, as IEEE 1149.1 requires, with non-scan flops that have a reset
+pin. Table 12 gives what each reset does when it is asserted alone.
+
+Table 12. Resets
+
+=============  ===========================================================  ===========================================
+Reset          Clears                                                       Keeps
+=============  ===========================================================  ===========================================
+rst_n          every register of the register map, queue, running job,      SRAM contents, the AXI side's own state
+               result buffer, MBIST state, all tile state and contexts
+axi_rst_n      the AXI transaction in flight (no response), the port's      every register, queued and running jobs
+               own state, irq
+jtag_trst_n    TAP state (Test-Logic-Reset) and the MBIST request,          everything in clk and axi_clk
+               so a running MBIST aborts
+=============  ===========================================================  ===========================================
+
+No port accepts a transfer while the logic behind it is in reset. While the core
+or any tile is in reset, load_ready is low, result_valid is low, and the AXI port
+accepts no new address or data. While the AXI side is in reset, it completes no
+handshake. A tile in reset holds chain_in_ready and chain_out_valid low. The
+outcomes for traffic that meets a reset are given in the interface document.
+
+
+6 Modes
+=======
+
+Table 13 lists the timing modes. Every mode is closed at SS and FF. The tile has
+func, shift and capture.
+
+Table 13. Modes
+
+========  =================================================  =========================================
+Mode      Clocks                                             Held by case analysis
+========  =================================================  =========================================
+func      clk, axi_clk and jtag_tck as in Table 11           test_mode 0, scan_en 0
+shift     clk and axi_clk 10 ns from their ports, jtag_tck   test_mode 1, scan_en 1
+capture   as func                                            test_mode 1, scan_en 0
+mbist     as func                                            test_mode 0, scan_en 0, SRAM wrappers on BIST
+========  =================================================  =========================================
+
+
+7 Floorplan
+===========
+
+7.1 Tile
+--------
+
+The tile is square at 62% utilization (cells and taps over the core). Its side
+is taken from the synthesized cell area A as the square root of A / 0.62,
+rounded so that the number of 0.27 um rows is even, because a flipped copy must
+keep its rails. At the planned 25,000 instances the side is about 73 um (270
+rows). PE0 fills the west half and PE1 the east half, above a southern band that
+holds the port registers, the context stores and the merge unit, so the chain
+runs west to east along that band. Table 14 places the pins.
+
+Table 14. Tile pins by edge
+
+=====  =====================================================================
+Edge   Pins
+=====  =====================================================================
+West   chain_in_*, chain_in_ready, nbr_in_*, in the southern third
+East   chain_out_*, chain_out_ready, nbr_out_*, in the southern third
+South  every other pin
+=====  =====================================================================
+
+West and east pins mirror each other in y, so each link crosses a channel
+straight. Signals use M1 to M6. The power grid has rails on M1 and M2, straps on
+M5 and M6, and the supply pins on M7 straps.
+
+7.2 Top
+-------
+
+Two rows of four tiles face a central row of SRAMs and spine. The lower row is
+flipped about the x axis (FS), so its south edge faces up, and tiles 0 to 3 run
+west to east. The upper row is mirrored (FN), so its south edge faces down and
+its chain runs east to west through tiles 4 to 7. The chain crosses from tile 3
+to tile 4 through a corridor at the east end of the central row, with
+repeaters, and tile 7 ends beside the result port. The link pins in the
+southern third keep the corridor hop to about 75 um. Channels between tiles are
+10 um wide and hold no cells.
+
+The central row holds SRAM t in the column of tile t, so each column holds two
+SRAMs side by side, with the pin edge of each toward its address generator and
+bank register. The spine is a band of pipeline registers at each column, and the
+control block sits at the west end of the central row, beside the ports, which
+are all on the west edge.
+
+The die is about 345 by 210 um. Its width is four tiles and three channels
+(322 um) plus the east corridor and the edge margins. Its height is two tile
+rows (146 um) plus a central row of about 64 um, which takes the 42 um height
+of an SRAM with room for the spine. Signals use M1 to M7. M8 and M9 straps
+cover the die, fed by VDD and VSS bumps that alternate on a 50 um pitch.
+
+
+8 Budgets
+=========
+
+8.1 IR drop
+-----------
+
+Static IR drop must stay under 3% per rail at 1.25 times the workload's power,
+which is 2.4% at the workload's power. The drops of the two levels add, so the
+budget is shared as 0.5% in the tile and 1.8% in the top, with 0.1% left over.
+Each SRAM macro counts as 3 mW.
+
+8.2 Tile-to-tile links
+----------------------
+
+A link has one cycle. After 30 ps of setup uncertainty and a 5% derate,
+(1,111 - 30) x 0.95 = 1,027 ps remain. Table 15 splits them.
+
+Table 15. Link budget
+
+===========================================================  ==========
+Segment                                                      Budget
+===========================================================  ==========
+source clock pin to output pin, at a 25 fF load              250 ps
+channel (10 um)                                              60 ps
+or corridor (about 75 um, with repeaters)                    150 ps
+input pin to destination register, through the switchbox     550 ps
+===========================================================  ==========
+
+The worst link, through the corridor, takes 950 ps and leaves 77 ps for 20 ps of
+skew between tile clock pins and for the derate on the tiles' own trees.
+
+8.3 Hold and clock pins
+-----------------------
+
+The channels hold no cells, so the tiles pad the links for hold themselves. The
+tile's constraints give its west inputs and east outputs minimum delays that
+cover the 20 ps of pin skew, 8 ps of hold uncertainty and the derate on the
+trees of both tiles. South-edge inputs come
+from registers in the central row and get half a cycle. The top's clock tree
+times each tile clock pin early by the tile's own insertion delay, read from the
+tile's timing views at each corner, so that tile registers and top registers
+are balanced rather than the pins.
+
+8.4 Threshold voltage
+---------------------
+
+SLVT cells stay at or under 28% of the cells at each level. Synthesis maps to
+LVT, and repair moves only critical cells to SLVT.
+
+
+9 Throughput figures
+====================
+
+The testbench reports two figures, which Table 16 defines.
+
+Table 16. Throughput figures
+
+==================  ===============================================================================  ===========
+Figure              Definition                                                                       Target
+==================  ===============================================================================  ===========
+fmas_per_cycle      16 x n x (jobs - 1) over the clk cycles from the first job's last result beat    16.0 or more
+                    to the last job's last result beat, for n = 256 collect-mode covariance jobs
+                    pushed back to back with result_ready held high
+reduction_cycles    clk cycles from the edge at which the PUSH write's W handshake completes to      340 or fewer
+                    result_valid of the sum, for one 256-term reduce job on an idle array
+==================  ===============================================================================  ===========
+
+
+10 Test
+=======
+
+10.1 Scan
+---------
+
+Every flop of the clk and axi_clk domains is a mux-D scan flop, except the first
+stages of synchronizers, the reset synchronizers and the TAP. The scan ports are
+RTL ports at both levels, and the chains are stitched after placement and
+ordered by placement. Table 17 gives the chains.
+
+Table 17. Scan chains
+
+==========  ======  ===============================================================
+Level       Chains  Structure
+==========  ======  ===============================================================
+cgra_tile   2       each ends in a lockup latch before scan_out[i]
+cgra_array  16      chain 2t+i holds a share of the top's flops, then chain i of tile t
+==========  ======  ===============================================================
+
+Lockup latches also sit on the top's side of each tile's scan_in, and wherever a
+chain enters or leaves axi_clk flops. The 16 top chains are balanced within 2%
+in length. The clock gates take scan_en as their test enable.
+
+10.2 Memory BIST
+----------------
+
+The MBIST controller runs March C- on all eight SRAMs at once at the core clock,
+one operation per cycle, with all-zero and all-one words::
+
+    w0; up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
+
+This is 10 operations per address, 2,560 in all. A run is started and read
+through the TAP, and it starts only when the array is idle and the request has
+been seen low since the last core reset or run. While it runs, load_ready is low
+and no job starts. The access sequence is given in the integration notes.
+
+
+11 Sizing
+=========
+
+CONTEXT_DEPTH (in the package ``cgra_pkg``) sets the tile's size and may range
+from 4 to 16. The present choice is 8. Table 18 gives the sizing figures.
+
+Table 18. Sizing
+
+=================================  ==========================================
+Item                               Value
+=================================  ==========================================
+CONTEXT_DEPTH                      8
+context bits per PE                8 x 47 = 376
+cgra_tile instances                measured: see runs/
+cgra_tile side                     derived from the measured area: see runs/
+cgra_array own instances           measured: see runs/
+=================================  ==========================================
