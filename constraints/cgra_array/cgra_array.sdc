@@ -1,0 +1,136 @@
+# ============================================================================
+# cgra_array.sdc : top-level constraints shared by every mode
+# ============================================================================
+# The mode file sets ::cgra_mode (func, shift, capture or mbist) and sources
+# this file from the project root. Units are ps and fF.
+
+set shift_mode [expr {$::cgra_mode eq "shift"}]
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+if {$shift_mode} {
+  set core_period 10000
+  create_clock -name clk -period $core_period [get_ports clk]
+  # The tester drives both scan clocks from one source in shift
+  create_clock -name axi_clk -period $core_period [get_ports axi_clk]
+} else {
+  set core_period 1111
+  create_clock -name clk -period $core_period [get_ports clk]
+  create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 [get_ports axi_clk]
+}
+create_clock -name jtag_tck -period 20000 [get_ports jtag_tck]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# The processor may skew the clk and axi_clk ports by up to 30 ps
+set_clock_uncertainty -setup 60 -from [get_clocks clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -setup 60 -from [get_clocks axi_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold 38 -from [get_clocks clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -hold 38 -from [get_clocks axi_clk] -to [get_clocks clk]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+switch $::cgra_mode {
+  func    { set test_mode_value 0; set scan_en_value 0 }
+  shift   { set test_mode_value 1; set scan_en_value 1 }
+  capture { set test_mode_value 1; set scan_en_value 0 }
+  mbist   { set test_mode_value 0; set scan_en_value 0 }
+}
+set_case_analysis $test_mode_value [get_ports test_mode]
+set_case_analysis $scan_en_value [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Port electrical environment
+# ----------------------------------------------------------------------------
+
+
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# clk: load and result ports
+# ----------------------------------------------------------------------------
+
+set core_outside [at_mean_arrival clk]
+
+set load_inputs [get_ports {load_valid load_data[*]}]
+set_input_delay {*}$core_outside -max 500 $load_inputs
+set_input_delay {*}$core_outside -min 0 $load_inputs
+set_output_delay {*}$core_outside -max 500 [get_ports load_ready]
+set_output_delay {*}$core_outside -min 0 [get_ports load_ready]
+
+set result_outputs [get_ports {result_valid result_data[*]}]
+set_output_delay {*}$core_outside -max 450 $result_outputs
+set_output_delay {*}$core_outside -min 0 $result_outputs
+set_input_delay {*}$core_outside -max 450 [get_ports result_ready]
+set_input_delay {*}$core_outside -min 0 [get_ports result_ready]
+
+# ----------------------------------------------------------------------------
+# axi_clk: AXI4-Lite port and interrupt
+# ----------------------------------------------------------------------------
+
+set axi_outside [at_mean_arrival axi_clk]
+
+set axi_inputs [get_ports {axi_awaddr[*] axi_awprot[*] axi_awvalid axi_wdata[*] axi_wstrb[*] axi_wvalid axi_bready axi_araddr[*] axi_arprot[*] axi_arvalid axi_rready}]
+set axi_outputs [get_ports {axi_awready axi_wready axi_bresp[*] axi_bvalid axi_arready axi_rdata[*] axi_rresp[*] axi_rvalid irq}]
+set_input_delay {*}$axi_outside -max 1000 $axi_inputs
+set_input_delay {*}$axi_outside -min 0 $axi_inputs
+set_output_delay {*}$axi_outside -max 1000 $axi_outputs
+set_output_delay {*}$axi_outside -min 0 $axi_outputs
+
+# ----------------------------------------------------------------------------
+# jtag_tck: TAP
+# ----------------------------------------------------------------------------
+
+set tap_outside [at_mean_arrival jtag_tck]
+set_input_delay {*}$tap_outside -max 8000 [get_ports {jtag_tms jtag_tdi}]
+set_input_delay {*}$tap_outside -min 0 [get_ports {jtag_tms jtag_tdi}]
+set_output_delay {*}$tap_outside -max 8000 [get_ports jtag_tdo]
+set_output_delay {*}$tap_outside -min 0 [get_ports jtag_tdo]
+
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+
+# Only shift mode samples the chains at the ports; elsewhere the scan outputs
+# get no external budget, so they are held to the core period alone.
+set scan_budget [expr {$shift_mode ? 4000 : 0}]
+set_input_delay {*}$core_outside -max $scan_budget [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_outside -max $scan_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+
+# ----------------------------------------------------------------------------
+# Asynchronous inputs and crossings
+# ----------------------------------------------------------------------------
+
+# Reset ports are asynchronous levels that only reach the reset synchronizers
+# outside test mode; one core cycle bounds their skew to the first stage.
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n axi_rst_n}]
+set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
+
+# The TAP reset is asynchronous to every clock and acts on the TAP flops
+# directly; bound it to one TCK period.
+set_max_delay -ignore_clock_latency 20000 -from [get_ports jtag_trst_n]
+set_false_path -hold -from [get_ports jtag_trst_n]
+
+# TAP to core and back crosses only through two-flop synchronizers or through
+# fail flags held stable behind a synchronized done; one core period bounds
+# the data skew at the first stage.
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks jtag_tck] -to [get_clocks {clk axi_clk}]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks {clk axi_clk}] -to [get_clocks jtag_tck]
+set_false_path -hold -from [get_clocks jtag_tck] -to [get_clocks {clk axi_clk}]
+set_false_path -hold -from [get_clocks {clk axi_clk}] -to [get_clocks jtag_tck]
