@@ -1,0 +1,53 @@
+# ============================================================================
+# synth.tcl : gatesyn synthesis of one hardened level
+# ============================================================================
+
+source flow/lib/cells.tcl
+
+set top     $::env(DESIGN)
+set netlist $::env(NETLIST)
+set reports $::env(REPORTS)
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+# The slow LVT corner maps the logic. The RVT buffer only models the port driver.
+foreach file [concat $libraries(slow,LVT) $libraries(slow,RVT)] {
+  read_liberty $file
+}
+set_dont_use $dont_use_cells
+read_lef $tech_lef
+read_lef {*}$cell_lefs
+
+# ----------------------------------------------------------------------------
+# Design and rules
+# ----------------------------------------------------------------------------
+
+read_rtl -top $top {*}$::env(RTL_FILES)
+
+# Registers keep their names and polarity for the equivalence and RTL checks,
+# and constant or equal registers stay, so that the outline does not move
+# when the register record changes.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+set_thread_count $::env(THREADS)
+
+# ----------------------------------------------------------------------------
+# Constraints and synthesis
+# ----------------------------------------------------------------------------
+
+read_sdc -read_dir /opt/signoff $::env(SDC)
+
+synthesize -stages $::env(STAGES)
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+report_results > $reports/synth_results.rpt
+report_cell_usage > $reports/synth_cells.rpt
+report_checks -path_count 10 > $reports/synth_timing.rpt
+write_netlist $netlist
