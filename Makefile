@@ -1,0 +1,103 @@
+# ============================================================================
+# Makefile : synthesis and layout of the array levels
+# ============================================================================
+
+SHELL       := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+THREADS ?= 4
+
+include tools/tools.mk
+
+.PHONY: FORCE synth-tile floorplan-tile gplace-tile place-tile picture-tile check-tile ci-tile clean-tile
+
+# A stage runs again only when the content of one of its inputs changes. Its
+# stamp holds a hash of those inputs and is rewritten only when that differs.
+define content_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# ============================================================================
+# cgra_tile
+# ============================================================================
+
+TILE     := build/cgra_tile
+TILE_RTL := $(shell python3 scripts/rtl_files.py cgra_tile 2>/dev/null)
+TILE_SDC := constraints/cgra_tile/func.sdc
+TILE_CONSTRAINTS := $(wildcard constraints/cgra_tile/*.sdc) /opt/signoff/sdc.tcl
+TILE_NETLIST := $(TILE)/synth/cgra_tile.v
+LAYOUT_COMMON := flow/lib/cells.tcl flow/lib/setup.tcl $(TILE_CONSTRAINTS) tools/tools.mk
+
+synth-tile:     $(TILE_NETLIST)
+floorplan-tile: $(TILE)/floorplan.odb
+gplace-tile:    $(TILE)/gplace.odb
+place-tile:     $(TILE)/place.odb
+picture-tile:   $(TILE)/cgra_tile.png
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(TILE)/synth.stamp: $(TILE_RTL) $(TILE_CONSTRAINTS) flow/lib/cells.tcl tools/synth.tcl tools/tools.mk FORCE
+	$(content_stamp)
+
+$(TILE_NETLIST): $(TILE)/synth.stamp
+	@test -n "$(TILE_RTL)" || (echo "cgra_tile: rtl/cgra_tile.sv is missing"; exit 1)
+	$(call synthesize,cgra_tile,$(TILE_RTL),$(TILE_SDC),$@,$(TILE))
+
+# ----------------------------------------------------------------------------
+# Floorplan, scan swap, taps, grid and pins
+# ----------------------------------------------------------------------------
+
+$(TILE)/floorplan.stamp: $(TILE_NETLIST) $(LAYOUT_COMMON) flow/lib/scan_swap.tcl \
+                         flow/cgra_tile/floorplan.tcl flow/cgra_tile/pdn.tcl flow/cgra_tile/pins.tcl FORCE
+	$(content_stamp)
+
+$(TILE)/floorplan.odb: $(TILE)/floorplan.stamp
+	$(call layout,flow/cgra_tile/floorplan.tcl,floorplan,$(TILE_NETLIST),$(TILE_SDC),$(TILE))
+
+# ----------------------------------------------------------------------------
+# Global placement and scan chains
+# ----------------------------------------------------------------------------
+
+$(TILE)/gplace.stamp: $(TILE)/floorplan.odb $(LAYOUT_COMMON) flow/lib/scan_stitch.tcl \
+                      flow/cgra_tile/global_place.tcl FORCE
+	$(content_stamp)
+
+$(TILE)/gplace.odb: $(TILE)/gplace.stamp
+	$(call layout,flow/cgra_tile/global_place.tcl,gplace,$(TILE_NETLIST),$(TILE_SDC),$(TILE))
+
+# ----------------------------------------------------------------------------
+# Repair and legal placement
+# ----------------------------------------------------------------------------
+
+$(TILE)/place.stamp: $(TILE)/gplace.odb $(LAYOUT_COMMON) flow/cgra_tile/place.tcl FORCE
+	$(content_stamp)
+
+$(TILE)/place.odb: $(TILE)/place.stamp
+	$(call layout,flow/cgra_tile/place.tcl,place,$(TILE_NETLIST),$(TILE_SDC),$(TILE))
+
+# ----------------------------------------------------------------------------
+# Picture and checks
+# ----------------------------------------------------------------------------
+
+$(TILE)/picture.stamp: $(TILE)/place.odb flow/lib/picture.tcl flow/lib/cells.tcl FORCE
+	$(content_stamp)
+
+$(TILE)/cgra_tile.png: $(TILE)/picture.stamp
+	DEF=$(TILE)/place.def PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/lib/picture.tcl > $(TILE)/logs/picture.log 2>&1
+
+check-tile: $(TILE)/gplace.odb
+	python3 scripts/check_floorplan.py $(TILE)/floorplan.def $(TILE)/gplace.def $(TILE)/scan_chains.txt
+
+ci-tile: check-tile
+
+clean-tile:
+	rm -rf $(TILE)
+
+FORCE:
+-include tools/top.mk

@@ -1,0 +1,38 @@
+# ============================================================================
+# scan_swap.tcl : registers swapped for their mux-D scan twins
+# ============================================================================
+
+# The scan twin has two more pins than the register, which swapMaster
+# refuses, so each register is rebuilt as a new instance under its own name.
+# First stages of synchronizers stay plain, so that no chain ends on one.
+
+set block       [ord::get_db_block]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set swapped     0
+set kept        {}
+
+foreach register [$block getInsts] {
+  set cell [[$register getMaster] getName]
+  if {![dict exists $scan_twins $cell]} continue
+  set name [$register getName]
+  if {[string match {*sync*stage1*} $name]} {
+    lappend kept $name
+    continue
+  }
+
+  set twin [odb::dbInst_create $block [[ord::get_db] findMaster [dict get $scan_twins $cell]] $name.scan]
+  foreach pin [$register getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$pin isSpecial]} continue
+    [$twin findITerm [[$pin getMTerm] getName]] connect $net
+  }
+  odb::dbInst_destroy $register
+  $twin rename $name
+  [$twin findITerm SE] connect $scan_enable
+  incr swapped
+}
+
+puts "scan swap: $swapped registers swapped, [llength $kept] synchronizer first stages kept"
+foreach name $kept {
+  puts "  kept $name"
+}
