@@ -16,7 +16,22 @@ set reports $::env(REPORTS)
 foreach file [concat $libraries(slow,LVT) $libraries(slow,RVT)] {
   read_liberty $file
 }
-set_dont_use $dont_use_cells
+
+# Macro views come last, because the first library sets the units
+if {[info exists ::env(MACRO_LIBS)]} {
+  foreach file $::env(MACRO_LIBS) {
+    read_liberty $file
+  }
+}
+
+# A level may free cells that the common list bars
+set dont_use $dont_use_cells
+if {[info exists ::env(USE_CELLS)]} {
+  foreach pattern $::env(USE_CELLS) {
+    set dont_use [lsearch -all -inline -not -exact $dont_use $pattern]
+  }
+}
+set_dont_use $dont_use
 read_lef $tech_lef
 read_lef {*}$cell_lefs
 
