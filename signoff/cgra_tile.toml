@@ -29,3 +29,37 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, chains and lockup latches are added by the layout flow after the floorplan"
+
+# Port budgets of the hardened tile: the first entry that matches binds
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
+modes     = ["func", "capture"]
+input_ns  = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10.0
+
+# Tile-to-tile links: 550 ps inside the receiving tile, 250 ps out of the
+# sending one, and minimum delays below zero so the tile pads its own hold
+[[timing.port]]
+name      = ["chain_in_*", "nbr_in_*", "chain_out_*", "nbr_out_*"]
+input_ns  = [-0.03, 0.531]
+output_ns = [-0.03, 0.831]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 25.0
+
+# South edge: registers in the central row, half a cycle each way
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10.0

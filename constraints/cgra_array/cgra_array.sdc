@@ -36,6 +36,11 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# The SRAM has a typical view only, which every corner reads, so its own
+# arcs take twice the derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
@@ -46,14 +51,21 @@ switch $::cgra_mode {
   capture { set test_mode_value 1; set scan_en_value 0 }
   mbist   { set test_mode_value 0; set scan_en_value 0 }
 }
+# The tester holds test_mode for the whole of a mode
 set_case_analysis $test_mode_value [get_ports test_mode]
+# The tester holds scan_en high to shift and low to capture
 set_case_analysis $scan_en_value [get_ports scan_en]
+
+# While March C- runs, the controller's run flag holds every SRAM wrapper on
+# its BIST port, so mbist mode times only that port. The flag's flop drives
+# its complement (QN), so 0 on that pin is a run.
+if {$::cgra_mode eq "mbist"} {
+  set_case_analysis 0 [get_pins {u_mbist.active$_DFFE_PP_/QN}]
+}
 
 # ----------------------------------------------------------------------------
 # Port electrical environment
 # ----------------------------------------------------------------------------
-
-
 
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -66,17 +78,20 @@ source /opt/signoff/sdc.tcl
 
 set core_outside [at_mean_arrival clk]
 
-set load_inputs [get_ports {load_valid load_data[*]}]
+set load_inputs    [get_ports {load_valid load_data[*]}]
+set load_outputs   [get_ports load_ready]
+set result_inputs  [get_ports result_ready]
+set result_outputs [get_ports {result_valid result_data[*]}]
+
 set_input_delay {*}$core_outside -max 500 $load_inputs
 set_input_delay {*}$core_outside -min 0 $load_inputs
-set_output_delay {*}$core_outside -max 500 [get_ports load_ready]
-set_output_delay {*}$core_outside -min 0 [get_ports load_ready]
+set_output_delay {*}$core_outside -max 500 $load_outputs
+set_output_delay {*}$core_outside -min 0 $load_outputs
 
-set result_outputs [get_ports {result_valid result_data[*]}]
 set_output_delay {*}$core_outside -max 450 $result_outputs
 set_output_delay {*}$core_outside -min 0 $result_outputs
-set_input_delay {*}$core_outside -max 450 [get_ports result_ready]
-set_input_delay {*}$core_outside -min 0 [get_ports result_ready]
+set_input_delay {*}$core_outside -max 450 $result_inputs
+set_input_delay {*}$core_outside -min 0 $result_inputs
 
 # ----------------------------------------------------------------------------
 # axi_clk: AXI4-Lite port and interrupt
@@ -84,8 +99,11 @@ set_input_delay {*}$core_outside -min 0 [get_ports result_ready]
 
 set axi_outside [at_mean_arrival axi_clk]
 
-set axi_inputs [get_ports {axi_awaddr[*] axi_awprot[*] axi_awvalid axi_wdata[*] axi_wstrb[*] axi_wvalid axi_bready axi_araddr[*] axi_arprot[*] axi_arvalid axi_rready}]
-set axi_outputs [get_ports {axi_awready axi_wready axi_bresp[*] axi_bvalid axi_arready axi_rdata[*] axi_rresp[*] axi_rvalid irq}]
+set axi_inputs  [get_ports {axi_awaddr[*] axi_awprot[*] axi_awvalid axi_wdata[*] axi_wstrb[*] axi_wvalid
+                            axi_bready axi_araddr[*] axi_arprot[*] axi_arvalid axi_rready}]
+set axi_outputs [get_ports {axi_awready axi_wready axi_bresp[*] axi_bvalid axi_arready axi_rdata[*]
+                            axi_rresp[*] axi_rvalid irq}]
+
 set_input_delay {*}$axi_outside -max 1000 $axi_inputs
 set_input_delay {*}$axi_outside -min 0 $axi_inputs
 set_output_delay {*}$axi_outside -max 1000 $axi_outputs
@@ -96,22 +114,28 @@ set_output_delay {*}$axi_outside -min 0 $axi_outputs
 # ----------------------------------------------------------------------------
 
 set tap_outside [at_mean_arrival jtag_tck]
-set_input_delay {*}$tap_outside -max 8000 [get_ports {jtag_tms jtag_tdi}]
-set_input_delay {*}$tap_outside -min 0 [get_ports {jtag_tms jtag_tdi}]
-set_output_delay {*}$tap_outside -max 8000 [get_ports jtag_tdo]
-set_output_delay {*}$tap_outside -min 0 [get_ports jtag_tdo]
+
+set tap_inputs  [get_ports {jtag_tms jtag_tdi}]
+set tap_outputs [get_ports jtag_tdo]
+
+set_input_delay {*}$tap_outside -max 8000 $tap_inputs
+set_input_delay {*}$tap_outside -min 0 $tap_inputs
+set_output_delay {*}$tap_outside -max 8000 $tap_outputs
+set_output_delay {*}$tap_outside -min 0 $tap_outputs
 
 # ----------------------------------------------------------------------------
 # Scan ports
 # ----------------------------------------------------------------------------
 
-# Only shift mode samples the chains at the ports; elsewhere the scan outputs
-# get no external budget, so they are held to the core period alone.
-set scan_budget [expr {$shift_mode ? 4000 : 0}]
-set_input_delay {*}$core_outside -max $scan_budget [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max $scan_budget [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+# Only shift mode drives and samples the chains at the ports. Elsewhere the
+# scan ports idle, and take the budget of the load port.
+set scan_budget  [expr {$shift_mode ? 4000 : 500}]
+set scan_inputs  [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$core_outside -max $scan_budget $scan_inputs
+set_input_delay {*}$core_outside -min 0 $scan_inputs
+set_output_delay {*}$core_outside -max $scan_budget $scan_outputs
+set_output_delay {*}$core_outside -min 0 $scan_outputs
 
 # ----------------------------------------------------------------------------
 # Asynchronous inputs and crossings

@@ -26,7 +26,7 @@ set library_groups {
   SIMPLE 211120.lib.gz
 }
 
-foreach {corner process} {slow SS fast FF} {
+foreach {corner process} {slow SS fast FF typical TT} {
   foreach vt {LVT SLVT} {
     set libraries($corner,$vt) {}
     foreach {group suffix} $library_groups {

@@ -11,11 +11,22 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped     0
 set kept        {}
 
+# A level may name more registers to keep plain
+if {![info exists scan_keep]} {
+  set scan_keep {*sync*stage1*}
+}
+
 foreach register [$block getInsts] {
   set cell [[$register getMaster] getName]
   if {![dict exists $scan_twins $cell]} continue
   set name [$register getName]
-  if {[string match {*sync*stage1*} $name]} {
+  set keep 0
+  foreach pattern $scan_keep {
+    if {[string match $pattern $name]} {
+      set keep 1
+    }
+  }
+  if {$keep} {
     lappend kept $name
     continue
   }
