@@ -34,3 +34,41 @@ define layout
 	  || (tail -30 $(5)/logs/$(2).log; exit 1)
 	@cat $(5)/logs/$(2).time
 endef
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+EQUIVALENCE_TOOL := eqcheck
+EQUIVALENCE_WALL ?= 1800
+
+# Slow-corner cells of every threshold voltage, as the flow's cell list gives them
+CELL_LIBRARIES = $(shell echo 'source flow/lib/cells.tcl; \
+  puts [concat $$libraries(slow,LVT) $$libraries(slow,SLVT) $$libraries(slow,RVT)]' | tclsh)
+
+# A YAML list of quoted words
+comma := ,
+yaml_list = $(subst " ","$(comma) ",$(patsubst %,"%",$(strip $(1))))
+
+# The checker refuses a path through a symbolic link and inputs in its own
+# folder, so it runs in the resolved build folder with its inputs one level
+# down. The scan outputs come off both designs, since the RTL ties them to 0,
+# and scan_en is held at 0 in the job.
+# $(call equivalence,top,rtl files,netlist,stages folder,clocks,build folder)
+define equivalence
+	@rm -rf $(6)/equiv && mkdir -p $(6)/equiv/inputs $(6)/logs
+	$(SYNTHESIS_TOOL) ref --top $(1) $(addprefix --lib ,$(CELL_LIBRARIES)) --remove-port scan_out \
+	  --findings $(6)/equiv/inputs/findings.txt -o $(6)/equiv/inputs/reference.v $(2) \
+	  > $(6)/logs/reference.log 2>&1 || (tail -30 $(6)/logs/reference.log; exit 1)
+	sed -e '/^ *scan_out,$$/d' -e '/^ *output *\(\[[0-9]*:[0-9]*\] *\)\?scan_out;$$/d' \
+	  -e 's/\.\([A-Z]*\)(scan_out\(\[[0-9]*\]\)\?)/.\1()/' $(3) > $(6)/equiv/inputs/netlist.v
+	@! grep -qw scan_out $(6)/equiv/inputs/netlist.v || (echo "scan_out is still in the netlist copy"; exit 1)
+	sed -e 's|@TOP@|$(1)|g' -e 's|@CLOCKS@|$(call yaml_list,$(5))|' -e 's|@HINTS@|$(realpath $(4))|g' \
+	  -e 's|@LIBRARIES@|$(call yaml_list,$(CELL_LIBRARIES))|' -e 's|@WALL@|$(EQUIVALENCE_WALL)|' -e 's|@THREADS@|$(THREADS)|' \
+	  tools/equiv.yaml > $(6)/equiv/inputs/job.yaml
+	cd $(realpath $(6))/equiv && $(TIMER) -o ../logs/equiv.time \
+	  $(EQUIVALENCE_TOOL) --config inputs/job.yaml > ../logs/equiv.log 2>&1 \
+	  || (tail -30 ../logs/equiv.log; exit 1)
+	@grep -h Verdict $(6)/logs/equiv.log
+	@cat $(6)/logs/equiv.time
+endef
