@@ -10,7 +10,8 @@ THREADS ?= 4
 
 include tools/tools.mk
 
-.PHONY: FORCE synth-tile floorplan-tile gplace-tile place-tile picture-tile check-tile ci-tile clean-tile
+.PHONY: FORCE synth-tile floorplan-tile gplace-tile place-tile picture-tile check-tile ci-tile clean-tile \
+        equiv-tile vt-tile vt-top ci-equiv
 
 # A stage runs again only when the content of one of its inputs changes. Its
 # stamp holds a hash of those inputs and is rewritten only when that differs.
@@ -36,6 +37,7 @@ floorplan-tile: $(TILE)/floorplan.odb
 gplace-tile:    $(TILE)/gplace.odb
 place-tile:     $(TILE)/place.odb
 picture-tile:   $(TILE)/cgra_tile.png
+equiv-tile:     $(TILE)/equiv.pass
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -94,10 +96,40 @@ $(TILE)/cgra_tile.png: $(TILE)/picture.stamp
 check-tile: $(TILE)/gplace.odb
 	python3 scripts/check_floorplan.py $(TILE)/floorplan.def $(TILE)/gplace.def $(TILE)/scan_chains.txt
 
-ci-tile: check-tile
+vt-tile: $(TILE)/place.odb
+	python3 scripts/vt_share.py $(TILE)/place.def
+
+# ----------------------------------------------------------------------------
+# Equivalence of the stitched netlist with the RTL
+# ----------------------------------------------------------------------------
+
+$(TILE)/gplace.v: $(TILE)/gplace.odb ;
+
+$(TILE)/equiv.stamp: $(TILE)/gplace.v $(TILE_RTL) flow/lib/cells.tcl tools/equiv.yaml tools/tools.mk FORCE
+	$(content_stamp)
+
+$(TILE)/equiv.pass: $(TILE)/equiv.stamp
+	$(call equivalence,cgra_tile,$(TILE_RTL),$(TILE)/gplace.v,$(TILE)/synth/stages,clk,$(TILE))
+	@touch $@
+
+ci-tile: check-tile equiv-tile
 
 clean-tile:
 	rm -rf $(TILE)
+
+# ============================================================================
+# Checks across levels
+# ============================================================================
+
+# The top is checked once its placement exists
+vt-top:
+	@if [ -f build/cgra_array/place.def ]; then python3 scripts/vt_share.py build/cgra_array/place.def; \
+	else echo "vt-top: build/cgra_array/place.def does not exist, nothing checked"; fi
+
+# The share check must also reject a deliberate bad input
+ci-equiv: equiv-tile vt-tile vt-top
+	@python3 scripts/vt_share.py tests/cases/slvt_excess.def > /dev/null; test $$? -eq 1 \
+	  || (echo "vt_share.py accepted tests/cases/slvt_excess.def"; exit 1)
 
 FORCE:
 -include tools/top.mk
