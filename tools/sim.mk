@@ -1,0 +1,117 @@
+# ============================================================================
+# sim.mk : netlist simulations of scan, reset and MBIST
+# ============================================================================
+
+SIMULATOR      := poppy
+SIMULATOR_WALL ?= 900
+SIM_ARGS       ?=
+
+TOP ?= build/cgra_array
+
+.PHONY: scan-tile scan-top xcheck-tile xcheck-top mbist-netlist
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+# The routed netlist when it exists, else the stitched one from placement.
+# Until the top's flow writes a netlist, one is written from its latest
+# database.
+TILE_SIM_NETLIST ?= $(firstword $(wildcard $(TILE)/final/cgra_tile.v) $(TILE)/gplace.v)
+TOP_SIM_DATABASE ?= $(firstword $(wildcard $(TOP)/route.odb) $(wildcard $(TOP)/clock.odb) $(TOP)/place.odb)
+TOP_DATABASE_NETLIST = $(TOP)/sim/$(basename $(notdir $(TOP_SIM_DATABASE))).v
+TOP_SIM_NETLIST  ?= $(firstword $(wildcard $(TOP)/final/cgra_array.v) $(TOP_DATABASE_NETLIST))
+TILE_SCAN_CHAINS ?= $(TILE)/scan_chains.txt
+TOP_SCAN_CHAINS  ?= $(TOP)/scan_chains.txt
+SRAM_MODEL       ?= tb/fakeram_256x64.v
+
+TILE_SIM_FILES = $(SIM_CELLS) $(TILE_SIM_NETLIST)
+TOP_SIM_FILES  = $(SIM_CELLS) $(SRAM_MODEL) $(TILE_SIM_NETLIST) $(TOP_SIM_NETLIST)
+
+# The kit's models are RVT only. The copy renames every cell for each
+# threshold voltage, and the kit's primitives are guarded by ifdef, so their
+# repeats are skipped.
+KIT_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v) \
+              $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
+SIM_CELLS  := build/sim/asap7_cells.v
+
+$(SIM_CELLS): $(KIT_MODELS) tools/sim.mk
+	@mkdir -p $(@D)
+	@for vt in R L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(KIT_MODELS); done > $@
+
+$(TOP_DATABASE_NETLIST): FORCE
+	@test -f $(TOP_SIM_DATABASE) || { echo "$(TOP_SIM_DATABASE) does not exist"; echo "0 passed, 1 failed"; exit 1; }
+	@mkdir -p $(@D)
+	@if [ ! -f $@ ] || [ $(TOP_SIM_DATABASE) -nt $@ ]; then \
+	  printf 'read_db %s\nwrite_verilog %s\n' $(TOP_SIM_DATABASE) $@ > $(@D)/write_netlist.tcl; \
+	  $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit $(@D)/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 \
+	    || { tail -20 $(@D)/write_netlist.log; echo "0 passed, 1 failed"; exit 1; }; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Run and verdict
+# ----------------------------------------------------------------------------
+
+# $(call require,files)
+define require
+	@for file in $(1); do \
+	  test -f $$file || { echo "$$file does not exist"; echo "0 passed, 1 failed"; exit 1; }; \
+	done
+endef
+
+# The bench prints its count last. A run without it, a time-out or a
+# nonzero exit counts as one more failure.
+# $(call simulate,run folder,bench module,files,options)
+define simulate
+	@mkdir -p $(1)
+	@echo "$(SIMULATOR): $(3)"
+	@cd $(1) && timeout $(SIMULATOR_WALL) $(SIMULATOR) sim --threads $(THREADS) -nospecify --top $(2) \
+	  $(abspath $(3)) $(4) $(SIM_ARGS) > simulation.log 2>&1; echo $$? > simulation.status
+	@grep -v '^ *Time: ' $(1)/simulation.log | grep -Ev '^[0-9]+ passed, [0-9]+ failed$$' | tail -40 || true
+	@status=$$(cat $(1)/simulation.status); \
+	line=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(1)/simulation.log | tail -1); \
+	if [ -z "$$line" ]; then \
+	  echo "no count from the bench, exit status $$status"; echo "0 passed, 1 failed"; exit 1; \
+	fi; \
+	set -- $$line; \
+	if [ "$$status" != 0 ] && [ "$$3" = 0 ]; then \
+	  echo "exit status $$status"; echo "$$1 passed, 1 failed"; exit 1; \
+	fi; \
+	echo "$$line"; test "$$status" = 0 -a "$$3" = 0
+endef
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------------
+
+scan-tile: $(SIM_CELLS)
+	$(call require,$(TILE_SIM_NETLIST) $(TILE_SCAN_CHAINS))
+	@mkdir -p $(TILE)/sim/scan
+	@python3 tests/scan/scan_patterns.py $(TILE_SCAN_CHAINS) $(TILE)/sim/scan || { echo "0 passed, 1 failed"; exit 1; }
+	$(call simulate,$(TILE)/sim/scan,scan_shift_tb,$(TILE_SIM_FILES) tests/scan/scan_shift_tb.sv,-I .)
+
+scan-top: $(SIM_CELLS) $(filter $(TOP_DATABASE_NETLIST),$(TOP_SIM_NETLIST))
+	$(call require,$(TILE_SIM_NETLIST) $(TOP_SIM_NETLIST) $(TOP_SCAN_CHAINS) $(SRAM_MODEL))
+	@mkdir -p $(TOP)/sim/scan
+	@python3 tests/scan/scan_patterns.py $(TOP_SCAN_CHAINS) $(TOP)/sim/scan || { echo "0 passed, 1 failed"; exit 1; }
+	$(call simulate,$(TOP)/sim/scan,scan_shift_tb,$(TOP_SIM_FILES) tests/scan/scan_shift_tb.sv,-I . +define+SCAN_ARRAY)
+
+# ----------------------------------------------------------------------------
+# Four-state reset
+# ----------------------------------------------------------------------------
+
+xcheck-tile: $(SIM_CELLS)
+	$(call require,$(TILE_SIM_NETLIST))
+	$(call simulate,$(TILE)/sim/xcheck,xcheck_tb,$(TILE_SIM_FILES) tests/xcheck/xcheck_tb.sv)
+
+xcheck-top: $(SIM_CELLS) $(filter $(TOP_DATABASE_NETLIST),$(TOP_SIM_NETLIST))
+	$(call require,$(TILE_SIM_NETLIST) $(TOP_SIM_NETLIST) $(SRAM_MODEL))
+	$(call simulate,$(TOP)/sim/xcheck,xcheck_tb,$(TOP_SIM_FILES) tests/xcheck/xcheck_tb.sv,+define+XCHECK_ARRAY)
+
+# ----------------------------------------------------------------------------
+# MBIST through the TAP
+# ----------------------------------------------------------------------------
+
+mbist-netlist: $(SIM_CELLS) $(filter $(TOP_DATABASE_NETLIST),$(TOP_SIM_NETLIST))
+	$(call require,$(TILE_SIM_NETLIST) $(TOP_SIM_NETLIST) $(SRAM_MODEL))
+	$(call simulate,$(TOP)/sim/mbist,mbist_tap_tb,$(TOP_SIM_FILES) tests/mbist_netlist/mbist_tap_tb.sv)
