@@ -67,6 +67,7 @@
   "bench": {
     "top": "cgra_array_tb",
     "files": [
+      "tb/cgra_tb_fp.sv",
       "tb/cgra_array_tb.sv"
     ],
     "inc": [],

@@ -45,6 +45,7 @@
       "rtl/cgra_mbist.sv",
       "rtl/cgra_tap.sv",
       "rtl/cgra_array.sv",
+      "tb/cgra_tb_fp.sv",
       "tb/cgra_array_tb.sv"
     ],
     "inc": [],
