@@ -91,7 +91,8 @@
   "spec": "doc/specification.rst",
   "model": "model/cgra_model.py",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "cgra_tile"
   ],
   "platform": "asap7",
   "flow": {
