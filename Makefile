@@ -133,3 +133,4 @@ ci-equiv: equiv-tile vt-tile vt-top
 
 FORCE:
 -include tools/top.mk
+-include ci.mk
