@@ -21,148 +21,165 @@ timing, layout or simulation run, that covers each one.
 
 Table 1. Review findings
 
-+-------+----------+--------------------------------------------+--------------------------------------+--------------------+
-| ID    | Severity | Failing case                               | Fix                                  | Covered by         |
-+=======+==========+============================================+======================================+====================+
-| DR-1  | high     | Job A is followed at once by a stream job  | Operand and forward registers load   | stalls             |
-|       |          | B, and load_valid drops for a cycle after  | only with a valid term, and the      |                    |
-|       |          | one of B's first terms while A drains. The | drain advances only until the next   |                    |
-|       |          | bubble enters B's five-slot loop, so later | job's first term has entered.        |                    |
-|       |          | terms land in the wrong partial, and a     |                                      |                    |
-|       |          | neighbor-fed PE takes the bubble as an     |                                      |                    |
-|       |          | operand.                                   |                                      |                    |
-+-------+----------+--------------------------------------------+--------------------------------------+--------------------+
-| DR-2  | high     | Four 1-term reduce jobs issued in          | A tile holds one pending sum set,    | short              |
-|       |          | consecutive cycles give every tile four    | and jobs are spaced (by a 40-cycle   |                    |
-|       |          | sums before the chain can carry the first, | start rule, since replaced by the    |                    |
-|       |          | so three are overwritten and their results | rule of SR-1).                       |                    |
-|       |          | never come.                                |                                      |                    |
-+-------+----------+--------------------------------------------+--------------------------------------+--------------------+
-| DR-3  | high     | In a 2-term job followed by another job,   | Each slot carries a job tag and its  | short              |
-|       |          | the slots of p2 to p4 carry the next job's | partial index, and the merge takes   |                    |
-|       |          | first terms, and the merge adds them in.   | partial k only for k < n.            |                    |
-+-------+----------+--------------------------------------------+--------------------------------------+--------------------+
-| DR-4  | high     | With jtag_tck stopped, a synchronous TAP   | Asynchronous TAP reset. A level      | mbist, resets,     |
-|       |          | reset left the start unknown. A reset of   | request that arms only after it is   | four-state reset   |
-|       |          | either side after a run flipped the start  | seen low, starts only on an idle     | simulation         |
-|       |          | toggle and ran March C- again over loaded  | array and aborts when it falls. A    |                    |
-|       |          | banks, and a start during a job corrupted  | sticky bit reports overwritten       |                    |
-|       |          | its sum.                                   | banks.                               |                    |
-+-------+----------+--------------------------------------------+--------------------------------------+--------------------+
-| DR-5  | high     | With rst_n alone, a write to the queue     | The AXI port completes no handshake  | resets             |
-|       |          | completed with OKAY and was lost in the    | until every tile has left reset, and |                    |
-|       |          | sequencer's reset. With axi_rst_n alone, a | descriptors are copied into clk      |                    |
-|       |          | running job's descriptor was cleared.      | registers when pushed.               |                    |
-+-------+----------+--------------------------------------------+--------------------------------------+--------------------+
-| DR-6  | high     | The synchronous reset never reached the    | Every clock-gate enable is forced by | four-state reset   |
-|       |          | clock-gated FMA stages, so their tags      | reset.                               | simulation, resets |
-|       |          | stayed unknown, and a term caught by a     |                                      |                    |
-|       |          | reset mid-job later came out as a 17th     |                                      |                    |
-|       |          | result.                                    |                                      |                    |
-+-------+----------+--------------------------------------------+--------------------------------------+--------------------+
-| DR-7  | high     | The link needed 300 + 60 + 650 ps plus 20  | A new split of the link budget with  | tile timing, flat  |
-|       |          | ps of skew, 1,030 ps against 1,027 ps, and | repeaters in the corridor            | timing             |
-|       |          | the tile 3 to tile 4 hop was 136 to 184 um | (specification, section 8.2), and    |                    |
-|       |          | long.                                      | link pins in the southern third of   |                    |
-|       |          |                                            | the edges, which shortens the        |                    |
-|       |          |                                            | corridor hop.                        |                    |
-+-------+----------+--------------------------------------------+--------------------------------------+--------------------+
-| DR-8  | medium   | The source "last merged result" was stale  | Source removed and replaced by the   | contexts           |
-|       |          | for a back-to-back job, whose first 14     | previous broadcast.                  |                    |
-|       |          | terms saw the sum of the job before the    |                                      |                    |
-|       |          | previous one.                              |                                      |                    |
-+-------+----------+--------------------------------------------+--------------------------------------+--------------------+
-| DR-9  | high     | With one sum per result beat, a covariance | Collect mode packs two sums per      | workload           |
-|       |          | job filled the 16-beat buffer and the next | beat, so the buffer holds two jobs.  |                    |
-|       |          | job waited, giving 12.8 FMAs per cycle.    |                                      |                    |
-+-------+----------+--------------------------------------------+--------------------------------------+--------------------+
-| DR-10 | medium   | The shortest link needs about 43 ps plus   | The tile's constraints put minimum   | flat timing (hold  |
-|       |          | the flop's hold time at FF and offers 30   | delays on its west inputs and east   | at FF, capture and |
-|       |          | to 45 ps, and the channels cannot hold     | outputs, so the tile pads these      | shift)             |
-|       |          | buffers.                                   | paths.                               |                    |
-+-------+----------+--------------------------------------------+--------------------------------------+--------------------+
-| DR-11 | medium   | The top balanced tile clock pins rather    | The top's tree times each tile clock | flat timing, top   |
-|       |          | than tile registers. With about 100 ps of  | pin early by the tile's insertion    | clock tree (hold   |
-|       |          | insertion inside the tile at FF, each      | delay from its timing views.         | buffer count)      |
-|       |          | south-edge input missed hold by about 80   |                                      |                    |
-|       |          | ps.                                        |                                      |                    |
-+-------+----------+--------------------------------------------+--------------------------------------+--------------------+
-| DR-12 | medium   | The clk and axi_clk trees had no latency   | The axi_clk tree is built to clk's   | top timing (func   |
-|       |          | relation, so an axi_clk flop at 60 ps      | latency at the control block, the    | and shift at FF),  |
-|       |          | feeding a clk flop at 180 ps failed hold   | port skew is uncertainty between the | scan shift         |
-|       |          | at FF. A shift chain leaving axi_clk flops | clocks, and lockup latches sit where | simulation         |
-|       |          | had no lockup latch.                       | a chain enters and leaves axi_clk    |                    |
-|       |          |                                            | flops.                               |                    |
-+-------+----------+--------------------------------------------+--------------------------------------+--------------------+
-| DR-13 | medium   | A load queued while a job waited for       | Entries run in queue order, bank     | ordering           |
-|       |          | credits overwrote the job's bank. Stream   | beats are taken only for the entry   |                    |
-|       |          | and bank beats shared the port without a   | at the head, and a tile write waits  |                    |
-|       |          | tag, and a context write changed a running | until earlier jobs have issued their |                    |
-|       |          | job.                                       | last term.                           |                    |
-+-------+----------+--------------------------------------------+--------------------------------------+--------------------+
-| DR-14 | medium   | A job's first terms read the previous      | Forward and previous-term sources    | contexts           |
-|       |          | job's forward values, and tile 0's nbr_in  | give +0 for term 0, and tile 0's     |                    |
-|       |          | was left open.                             | nbr_in is tied to zero.              |                    |
-+-------+----------+--------------------------------------------+--------------------------------------+--------------------+
-| DR-15 | medium   | The context index arrived with the data    | The issue stream reaches each tile   | contexts           |
-|       |          | while the store is read a cycle ahead, so  | one cycle ahead of its operands,     |                    |
-|       |          | the first term after a context change used | delay-matched along the spine.       |                    |
-|       |          | the old context.                           |                                      |                    |
-+-------+----------+--------------------------------------------+--------------------------------------+--------------------+
-| DR-16 | medium   | A tile could not tell whether upstream     | chain_head input, tied high on tile  | short, workload    |
-|       |          | words would come, which both the head tile | 0, and a last bit on the link.       |                    |
-|       |          | and collect mode need.                     |                                      |                    |
-+-------+----------+--------------------------------------------+--------------------------------------+--------------------+
-| DR-17 | medium   | A one-cycle strobe across the AXI crossing | Writes cross as toggles or pointers, | axi                |
-|       |          | could push a job twice, and a one-cycle    | and events as sticky levels or       |                    |
-|       |          | core event could be missed.                | counters.                            |                    |
-+-------+----------+--------------------------------------------+--------------------------------------+--------------------+
-| DR-18 | low      | Numeric details that show in the result    | Tininess after rounding, +0 as the   | fpspecial, unit    |
-|       |          | bits were open: tininess, the first addend | first addend, and adder flags        | vectors            |
-|       |          | and the flags of the merge and chain       | included.                            |                    |
-|       |          | adders.                                    |                                      |                    |
-+-------+----------+--------------------------------------------+--------------------------------------+--------------------+
-| DR-19 | low      | The reference cited for the interleaved    | RedMulE, Section 4.3 and Fig. 6d.    | text only          |
-|       |          | accumulation named the wrong section.      |                                      |                    |
-+-------+----------+--------------------------------------------+--------------------------------------+--------------------+
-| SR-1  | high     | Jobs spaced by their starts still let a    | Jobs are spaced by their last terms  | short              |
-|       |          | 60-term job be followed by a 1-term job    | (JOB_GAP, specification, section     |                    |
-|       |          | whose sums trail by one cycle, while tile  | 4.4). This supersedes the 40-cycle   |                    |
-|       |          | 7 holds the long job's tile sum for about  | start rule of DR-2.                  |                    |
-|       |          | 35 cycles, so that sum is overwritten.     |                                      |                    |
-+-------+----------+--------------------------------------------+--------------------------------------+--------------------+
-| SR-2  | high     | A reset of one side of the clk to axi_clk  | A crossing is closed while either    | resets             |
-|       |          | crossing cleared its toggle while the      | side is in reset, and on reopening   |                    |
-|       |          | other side kept its copy, and on reopening | the receiver loads the sender's      |                    |
-|       |          | the difference was taken as a write that   | value without acting on it.          |                    |
-|       |          | pushed a stale descriptor.                 |                                      |                    |
-+-------+----------+--------------------------------------------+--------------------------------------+--------------------+
-| SR-3  | high     | rst_n alone while a TILE window read       | No new AW, W or AR while the core or | resets, axi        |
-|       |          | waited for cfg_rvalid dropped the read     | a tile is in reset. A cut-off access |                    |
-|       |          | inside the tile, and the AXI read never    | is answered with SLVERR, and valid B |                    |
-|       |          | completed.                                 | and R responses stay valid.          |                    |
-+-------+----------+--------------------------------------------+--------------------------------------+--------------------+
-| SR-4  | high     | The complex covariance x * conj(y) needs   | Even and odd selects with negate     | workload,          |
-|       |          | ac + bd and bc - ad, with lanes            | bits in each context, repeat         | beamforming,       |
-|       |          | alternating by term and one product        | addressing and alternating broadcast | contexts           |
-|       |          | negated, which one select per job cannot   | lanes.                               |                    |
-|       |          | express.                                   |                                      |                    |
-+-------+----------+--------------------------------------------+--------------------------------------+--------------------+
-| SR-5  | medium   | Flags were kept only as sticky bits per    | Each job's flags travel with its     | fpspecial          |
-|       |          | tile, so with jobs back to back the host   | sums on chain_in_flags and           |                    |
-|       |          | could not tell which job raised a flag.    | chain_out_flags, which are added to  |                    |
-|       |          |                                            | the tile ports, and appear in reduce |                    |
-|       |          |                                            | result beats. The tile's sticky      |                    |
-|       |          |                                            | flags feed only TILE_FLAGS.          |                    |
-+-------+----------+--------------------------------------------+--------------------------------------+--------------------+
++-------+----------+--------------------------------------------+--------------------------------------+----------------------+
+| ID    | Severity | Failing case                               | Fix                                  | Covered by           |
++=======+==========+============================================+======================================+======================+
+| DR-1  | high     | Job A is followed at once by a stream job  | Operand and forward registers load   | stalls               |
+|       |          | B, and load_valid drops for a cycle after  | only with a valid term, and the      |                      |
+|       |          | one of B's first terms while A drains. The | drain advances only until the next   |                      |
+|       |          | bubble enters B's five-slot loop, so later | job's first term has entered.        |                      |
+|       |          | terms land in the wrong partial, and a     |                                      |                      |
+|       |          | neighbor-fed PE takes the bubble as an     |                                      |                      |
+|       |          | operand.                                   |                                      |                      |
++-------+----------+--------------------------------------------+--------------------------------------+----------------------+
+| DR-2  | high     | Four 1-term reduce jobs issued in          | A tile holds one pending sum set,    | short                |
+|       |          | consecutive cycles give every tile four    | and jobs are spaced (by a 40-cycle   |                      |
+|       |          | sums before the chain can carry the first, | start rule, since replaced by the    |                      |
+|       |          | so three are overwritten and their results | rule of SR-1).                       |                      |
+|       |          | never come.                                |                                      |                      |
++-------+----------+--------------------------------------------+--------------------------------------+----------------------+
+| DR-3  | high     | In a 2-term job followed by another job,   | Each term carries its partial index  | short                |
+|       |          | the slots of p2 to p4 carry the next job's | and round bits through the FMA, and  |                      |
+|       |          | first terms, and the merge adds them in.   | the merge takes only partials k < n. |                      |
++-------+----------+--------------------------------------------+--------------------------------------+----------------------+
+| DR-4  | high     | With jtag_tck stopped, a synchronous TAP   | Asynchronous TAP reset. A level      | mbist, resets,       |
+|       |          | reset left the start unknown. A reset of   | request that arms only after it is   | xcheck-top           |
+|       |          | either side after a run flipped the start  | seen low, starts only on an idle     |                      |
+|       |          | toggle and ran March C- again over loaded  | array and aborts when it falls. A    |                      |
+|       |          | banks, and a start during a job corrupted  | sticky bit reports overwritten       |                      |
+|       |          | its sum.                                   | banks.                               |                      |
++-------+----------+--------------------------------------------+--------------------------------------+----------------------+
+| DR-5  | high     | With rst_n alone, a write to the queue     | The AXI port completes no handshake  | resets               |
+|       |          | completed with OKAY and was lost in the    | until every tile has left reset, and |                      |
+|       |          | sequencer's reset. With axi_rst_n alone, a | descriptors are copied into clk      |                      |
+|       |          | running job's descriptor was cleared.      | registers when pushed.               |                      |
++-------+----------+--------------------------------------------+--------------------------------------+----------------------+
+| DR-6  | high     | The synchronous reset never reached the    | Every clock-gate enable is forced by | xcheck-tile, xcheck- |
+|       |          | clock-gated FMA stages, so their tags      | reset.                               | top, resets          |
+|       |          | stayed unknown, and a term caught by a     |                                      |                      |
+|       |          | reset mid-job later came out as a 17th     |                                      |                      |
+|       |          | result.                                    |                                      |                      |
++-------+----------+--------------------------------------------+--------------------------------------+----------------------+
+| DR-7  | high     | The link needed 300 + 60 + 650 ps plus 20  | A new split of the link budget with  | tile and array sign- |
+|       |          | ps of skew, 1,030 ps against 1,027 ps, and | repeaters in the corridor            | off timing           |
+|       |          | the tile 3 to tile 4 hop was 136 to 184 um | (specification, section 8.2), and    |                      |
+|       |          | long.                                      | link pins in the southern third of   |                      |
+|       |          |                                            | the edges, which shortens the        |                      |
+|       |          |                                            | corridor hop.                        |                      |
++-------+----------+--------------------------------------------+--------------------------------------+----------------------+
+| DR-8  | medium   | The source "last merged result" was stale  | Source removed and replaced by the   | contexts             |
+|       |          | for a back-to-back job, whose first 14     | previous broadcast.                  |                      |
+|       |          | terms saw the sum of the job before the    |                                      |                      |
+|       |          | previous one.                              |                                      |                      |
++-------+----------+--------------------------------------------+--------------------------------------+----------------------+
+| DR-9  | high     | With one sum per result beat, a covariance | Collect mode packs two sums per      | workload             |
+|       |          | job filled the 16-beat buffer and the next | beat, so the buffer holds two jobs.  |                      |
+|       |          | job waited, giving 12.8 FMAs per cycle.    |                                      |                      |
++-------+----------+--------------------------------------------+--------------------------------------+----------------------+
+| DR-10 | medium   | The shortest link needs about 43 ps plus   | The tile's constraints put minimum   | array sign-off       |
+|       |          | the flop's hold time at FF and offers 30   | delays on its west inputs and east   | timing (hold at FF,  |
+|       |          | to 45 ps, and the channels cannot hold     | outputs, so the tile pads these      | capture and shift)   |
+|       |          | buffers.                                   | paths.                               |                      |
++-------+----------+--------------------------------------------+--------------------------------------+----------------------+
+| DR-11 | medium   | The top balanced tile clock pins rather    | The top's tree times each tile clock | array sign-off       |
+|       |          | than tile registers. With about 100 ps of  | pin early by the tile's insertion    | timing, clock-top    |
+|       |          | insertion inside the tile at FF, each      | delay from its timing views.         | (hold buffer count)  |
+|       |          | south-edge input missed hold by about 80   |                                      |                      |
+|       |          | ps.                                        |                                      |                      |
++-------+----------+--------------------------------------------+--------------------------------------+----------------------+
+| DR-12 | medium   | The clk and axi_clk trees had no latency   | The axi_clk tree is built to clk's   | array sign-off       |
+|       |          | relation, so an axi_clk flop at 60 ps      | latency at the control block, the    | timing (func and     |
+|       |          | feeding a clk flop at 180 ps failed hold   | port skew is uncertainty between the | shift at FF), scan-  |
+|       |          | at FF. A shift chain leaving axi_clk flops | clocks, and lockup latches sit where | top                  |
+|       |          | had no lockup latch.                       | a chain enters and leaves axi_clk    |                      |
+|       |          |                                            | flops.                               |                      |
++-------+----------+--------------------------------------------+--------------------------------------+----------------------+
+| DR-13 | medium   | A load queued while a job waited for       | Entries run in queue order, bank     | ordering             |
+|       |          | credits overwrote the job's bank. Stream   | beats are taken only for the entry   |                      |
+|       |          | and bank beats shared the port without a   | at the head, and a tile write waits  |                      |
+|       |          | tag, and a context write changed a running | until earlier jobs have issued their |                      |
+|       |          | job.                                       | last term.                           |                      |
++-------+----------+--------------------------------------------+--------------------------------------+----------------------+
+| DR-14 | medium   | A job's first terms read the previous      | Forward and previous-term sources    | contexts             |
+|       |          | job's forward values, and tile 0's nbr_in  | give +0 for term 0, and tile 0's     |                      |
+|       |          | was left open.                             | nbr_in is tied to zero.              |                      |
++-------+----------+--------------------------------------------+--------------------------------------+----------------------+
+| DR-15 | medium   | The context index arrived with the data    | The issue stream reaches each tile   | contexts             |
+|       |          | while the store is read a cycle ahead, so  | one cycle ahead of its operands,     |                      |
+|       |          | the first term after a context change used | delay-matched along the spine.       |                      |
+|       |          | the old context.                           |                                      |                      |
++-------+----------+--------------------------------------------+--------------------------------------+----------------------+
+| DR-16 | medium   | A tile could not tell whether upstream     | chain_head input, tied high on tile  | short, workload      |
+|       |          | words would come, which both the head tile | 0, and a last bit on the link.       |                      |
+|       |          | and collect mode need.                     |                                      |                      |
++-------+----------+--------------------------------------------+--------------------------------------+----------------------+
+| DR-17 | medium   | A one-cycle strobe across the AXI crossing | Writes cross as toggles or pointers, | axi                  |
+|       |          | could push a job twice, and a one-cycle    | and events as sticky levels or       |                      |
+|       |          | core event could be missed.                | counters.                            |                      |
++-------+----------+--------------------------------------------+--------------------------------------+----------------------+
+| DR-18 | low      | Numeric details that show in the result    | Tininess after rounding, +0 as the   | fpspecial, unit      |
+|       |          | bits were open: tininess, the first addend | first addend, and adder flags        | benches, model tests |
+|       |          | and the flags of the merge and chain       | included.                            |                      |
+|       |          | adders.                                    |                                      |                      |
++-------+----------+--------------------------------------------+--------------------------------------+----------------------+
+| DR-19 | low      | The reference cited for the interleaved    | RedMulE, Section 4.3 and Fig. 6d.    | text only            |
+|       |          | accumulation named the wrong section.      |                                      |                      |
++-------+----------+--------------------------------------------+--------------------------------------+----------------------+
+| SR-1  | high     | Jobs spaced by their starts still let a    | Jobs are spaced by their last terms  | short                |
+|       |          | 60-term job be followed by a 1-term job    | (JOB_GAP, specification, section     |                      |
+|       |          | whose sums trail by one cycle, while tile  | 4.4). This supersedes the 40-cycle   |                      |
+|       |          | 7 holds the long job's tile sum for about  | start rule of DR-2.                  |                      |
+|       |          | 35 cycles, so that sum is overwritten.     |                                      |                      |
++-------+----------+--------------------------------------------+--------------------------------------+----------------------+
+| SR-2  | high     | A reset of one side of the clk to axi_clk  | A crossing is closed while either    | resets               |
+|       |          | crossing cleared its toggle while the      | side is in reset, and on reopening   |                      |
+|       |          | other side kept its copy, and on reopening | the receiver loads the sender's      |                      |
+|       |          | the difference was taken as a write that   | value without acting on it.          |                      |
+|       |          | pushed a stale descriptor.                 |                                      |                      |
++-------+----------+--------------------------------------------+--------------------------------------+----------------------+
+| SR-3  | high     | rst_n alone while a TILE window read       | No new AW, W or AR while the core or | resets, axi          |
+|       |          | waited for cfg_rvalid dropped the read     | a tile is in reset. A cut-off access |                      |
+|       |          | inside the tile, and the AXI read never    | is answered with SLVERR, and valid B |                      |
+|       |          | completed.                                 | and R responses stay valid.          |                      |
++-------+----------+--------------------------------------------+--------------------------------------+----------------------+
+| SR-4  | high     | The complex covariance x * conj(y) needs   | Even and odd selects with negate     | workload,            |
+|       |          | ac + bd and bc - ad, with lanes            | bits in each context, repeat         | beamforming,         |
+|       |          | alternating by term and one product        | addressing and alternating broadcast | contexts             |
+|       |          | negated, which one select per job cannot   | lanes.                               |                      |
+|       |          | express.                                   |                                      |                      |
++-------+----------+--------------------------------------------+--------------------------------------+----------------------+
+| SR-5  | medium   | Flags were kept only as sticky bits per    | Each job's flags travel with its     | fpspecial            |
+|       |          | tile, so with jobs back to back the host   | sums on chain_in_flags and           |                      |
+|       |          | could not tell which job raised a flag.    | chain_out_flags, which are added to  |                      |
+|       |          |                                            | the tile ports, and appear in reduce |                      |
+|       |          |                                            | result beats. The tile's sticky      |                      |
+|       |          |                                            | flags feed only TILE_FLAGS.          |                      |
++-------+----------+--------------------------------------------+--------------------------------------+----------------------+
 
 
 2 Runs named in the table
 =========================
 
-The testbench runs are workload, beamforming, stalls, short, ordering, contexts,
-resets, mbist, axi and fpspecial. Unit vectors are the FMA and adder vectors that
-the reference model writes for the unit benches. Tile timing and top timing are
-the sign-off timing of each level in every mode at SS and FF, and flat timing is
-the timing of the routed hierarchy with every level's parasitics. The four-state
-reset simulation and the scan shift simulation run on the final netlists.
+Table 2 describes the runs that the last column of Table 1 names.
+
+Table 2. Runs
+
+======================================  ==========================================================================
+Run                                     What it checks
+======================================  ==========================================================================
+testbench runs                          workload, beamforming, stalls, short, ordering, contexts, resets, mbist,
+                                        axi and fpspecial, the runs of the top-level testbench, selected with
+                                        +test=NAME, each checking every result beat it expects
+unit benches                            the FMA and adder benches in tests/unit, on the vectors that the
+                                        reference model writes
+model tests                             the reference model's own tests in tests/model
+xcheck-tile, xcheck-top                 four-state reset simulation of the netlist of each level
+scan-top                                scan shift through every chain of the array's netlist
+clock-top                               the top's clock tree and its hold buffers
+tile and array sign-off timing          sign-off timing of each level in every mode at SS and FF, the array's
+                                        with the routed tile's timing views
+======================================  ==========================================================================
+
+In the stalls run, a dropped load beat puts a bubble at each offset from 0 to 4
+after the edge of the job's first stream beat, and a last case stalls on
+credits.

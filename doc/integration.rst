@@ -105,10 +105,12 @@ MBIST run takes these steps:
 
 1. Reset the TAP (TMS high for five cycles, or jtag_trst_n).
 2. Load MBIST_CONTROL and shift in 1. Update-DR raises the request.
-3. Wait for the run. It starts when the array is idle, and March C- at one
-   operation per clk cycle lasts about 150 jtag_tck cycles.
+3. Wait for the run. It starts when the array is idle and then lasts about 143
+   jtag_tck cycles at 20 ns (specification, section 10.2).
 4. Load MBIST_STATUS and shift out 10 bits until done is 1 and busy is 0. The
-   fail bits then name each SRAM with a mismatch.
+   fail bits then name each SRAM with a mismatch. done keeps its value from the
+   previous run until the new run starts, so the status is trusted only after
+   busy has been read as 1 or the run time has passed.
 5. Load MBIST_CONTROL and shift in 0, which arms the next run.
 
 A run overwrites every bank. Software can see this in STATUS and IRQ_STATUS,

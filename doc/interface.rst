@@ -111,9 +111,9 @@ Table 3. Register fields
 ============  =======  ============  ======================================================================
 Register      Bits     Field         Meaning
 ============  =======  ============  ======================================================================
-STATUS        [2:0]    entries       queue entries, 0 to 4
-STATUS        [3]      busy          queue not empty, or a term, drain, merge, chain word or result beat in flight
-STATUS        [4]      mbist         MBIST running
+STATUS        [2:0]    entries       queue entries including the running one, 0 to 4
+STATUS        [3]      busy          an entry running or queued, a result beat not yet accepted, or a term, bank beat or tile write in the last 15 cycles
+STATUS        [4]      mbist         MBIST running (the busy bit of MBIST_STATUS)
 STATUS        [5]      reset         the core or any tile is in reset
 STATUS        [6]      overwritten   banks overwritten by MBIST, the same bit as IRQ_STATUS[2]
 IRQ_STATUS    [0]      DONE          a job's last result beat was accepted on the result port
@@ -128,16 +128,22 @@ PERF_BUSY     [31:0]   count         one per clk cycle with STATUS.busy = 1
 PERF_STALL    [31:0]   count         one per clk cycle in which a job has issued its first term but not its last, and issues no term
 ============  =======  ============  ======================================================================
 
-A job leaves the queue when the sequencer starts it, a bank load when its last
-beat is written, and a tile write when it has taken effect. The counters are 32
-bits wide and wrap.
+An entry counts in STATUS[2:0] until it retires: a job at the issue of its last
+term, a bank load when its last beat is written, and a tile write when it is
+sent to the tiles. A job that waits for credits therefore still counts, and a
+PUSH is rejected while the count is 4. The counters are 32 bits wide and wrap.
+Each event reaches its counter one cycle after it occurs, and TILE_FLAGS is
+registered once, so it trails the tiles' flags by a cycle.
 
 Write strobes apply per byte to the RW and RW1C registers. PUSH and PERF_CLEAR
 act on any write, whatever the strobes.
 
 A TILE window address selects tile t = addr[10:8] and the tile cfg word address
 addr[7:2] (0x00 to 0x3F, the context words). A context index at or above
-CONTEXT_DEPTH reads 0.
+CONTEXT_DEPTH reads 0. The register block answers every other access one clk
+cycle after it arrives. A window read goes out over the cfg bus when no tile
+write is using it, so it can wait up to about 12 cycles behind queued tile
+writes.
 
 One write and one read are handled at a time. AW and W may arrive in either
 order, and B follows both. Table 4 gives the responses.
@@ -257,12 +263,15 @@ bank     [127:64]        word for bank 2p+1
 stream   [32j+31:32j]    broadcast of term 4m+j of the job, for beat m and lane j
 =======  ==============  ==========================================================
 
-load_ready is 1 only when the head entry is a bank load that is accepting beats,
-or when a running job broadcasts from the stream and the stream buffer has room.
-It is 0 while the core or any tile is in reset and while MBIST runs. A stream job
-of n terms takes exactly ceil(n/4) beats, and the unused lanes of its last beat
-are dropped. Stream beats are accepted for a job from when the sequencer starts
-it until its last beat.
+load_ready is 1 only when the running entry is a bank load that is accepting
+beats, or when the running entry is a stream job with beats still due and the
+stream buffer has room. It falls at the edge that takes an entry's last beat,
+and it is 0 while the core or any tile is in reset and while MBIST runs. A
+stream job of n terms takes exactly ceil(n/4) beats, and the unused lanes of its
+last beat are dropped. Stream beats are accepted as soon as the stream job is
+the running entry, before its first term and while it still waits for credits
+or for the spacing rule, into a buffer of 2 beats. The job's first term issues
+only when its first beat is in that buffer.
 
 
 5 Result port
@@ -293,7 +302,10 @@ The flags of collect-mode words reach only the FLAGS register.
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads
 4'b0001, and after Test-Logic-Reset the instruction is IDCODE. Data registers
-shift LSB first out of jtag_tdo. Table 11 lists the instructions.
+shift LSB first out of jtag_tdo. Update-IR and Update-DR act at the rising edge
+of jtag_tck in the Update state. jtag_tdo changes on the falling edge and is
+driven 0 outside Shift-IR and Shift-DR and while jtag_trst_n is low. Table 11
+lists the instructions.
 
 Table 11. TAP instructions
 
@@ -332,12 +344,14 @@ done = 0 and fail = 0, and ends with busy = 0 and done = 1. A falling request,
 including one caused by a TAP reset, aborts a run and leaves busy, done and fail
 at 0. done and fail stay until the next start or a core reset. The TAP reads
 busy and done through two-flop synchronizers and captures fail as 0 unless the
-synchronized done is 1.
+synchronized done is 1. For up to two jtag_tck cycles after a new start,
+MBIST_STATUS can therefore read done = 1 with the fail bits already cleared.
 
 A run starts when the synchronized request is 1, the request has been seen 0
-since the last core reset or run, and the array is idle: the queue is empty and
-no term, drain, merge, chain word or stream beat is in flight. A completed run
-leaves every bank word at 0, and an aborted run leaves the banks undefined.
+since the last core reset or run, and the array is idle. The array is idle when
+STATUS.busy would be 0 if the result beats that wait in the result buffer were
+not counted, so those beats do not hold a run back. A completed run leaves every
+bank word at 0, and an aborted run leaves the banks undefined.
 
 
 7 Ports of cgra_tile
@@ -346,54 +360,57 @@ leaves every bank word at 0, and an aborted run leaves the banks undefined.
 7.1 Ports
 ---------
 
-Table 13 lists the tile ports by edge. Every input except nbr_in_valid and
-nbr_in_data is registered at the tile edge, and every output comes from a
-register. Link in and link out are the input and output shares of the link
-budget in section 8.2 of the specification. Half a cycle is 555 ps, counted
-inside the tile.
+Table 13 lists the tile ports by edge. Every output comes from a register, and
+every input is registered at the tile edge except those noted in the table.
+The budget is the input or output delay in the tile's constraints, derived in
+sections 8.2 and 8.3 of the specification. Link ports also have a minimum delay
+of -30 ps, and every other port a minimum of 0. Link outputs drive 25 fF and
+the other outputs 10 fF.
 
 Table 13. cgra_tile ports
 
-===============  ===  =====  =====  ======  ==========  ============================================
-Port             Dir  Width  Edge   Clock   Budget      Notes
-===============  ===  =====  =====  ======  ==========  ============================================
-chain_in_valid   in   1      west   clk     link in
-chain_in_last    in   1      west   clk     link in
-chain_in_data    in   32     west   clk     link in
-chain_in_flags   in   3      west   clk     link in
-chain_in_ready   out  1      west   clk     link out
-nbr_in_valid     in   1      west   clk     link in     not registered at the edge
-nbr_in_data      in   32     west   clk     link in     not registered, goes through the switchbox
-chain_out_valid  out  1      east   clk     link out
-chain_out_last   out  1      east   clk     link out
-chain_out_data   out  32     east   clk     link out
-chain_out_flags  out  3      east   clk     link out
-chain_out_ready  in   1      east   clk     link in
-nbr_out_valid    out  1      east   clk     link out    set once PE1 has loaded a term since reset
-nbr_out_data     out  32     east   clk     link out    PE1's forward register (raw A)
+===============  ===  =====  =====  ======  ======  ==============================================
+Port             Dir  Width  Edge   Clock   Budget  Notes
+===============  ===  =====  =====  ======  ======  ==============================================
+chain_in_valid   in   1      west   clk     531 ps
+chain_in_last    in   1      west   clk     531 ps
+chain_in_data    in   32     west   clk     531 ps
+chain_in_flags   in   3      west   clk     531 ps
+chain_in_ready   out  1      west   clk     831 ps
+nbr_in_valid     in   1      west   clk     531 ps  not registered at the edge
+nbr_in_data      in   32     west   clk     531 ps  not registered, goes through the switchbox
+chain_out_valid  out  1      east   clk     831 ps
+chain_out_last   out  1      east   clk     831 ps
+chain_out_data   out  32     east   clk     831 ps
+chain_out_flags  out  3      east   clk     831 ps
+chain_out_ready  in   1      east   clk     531 ps  not registered, drives the skid buffer's pop
+nbr_out_valid    out  1      east   clk     831 ps  set once PE1 has loaded a term since reset
+nbr_out_data     out  32     east   clk     831 ps  PE1's forward register (raw A)
 clk              in   1      south
-rst_n            in   1      south  clk     half cycle  synchronous, active low
-chain_head       in   1      south  static              1 on tile 0, 0 elsewhere
-bank_data        in   64     south  clk     half cycle  operands of the term issued a cycle earlier
-bcast_data       in   32     south  clk     half cycle  as bank_data
-issue_valid      in   1      south  clk     half cycle  0 is a bubble
-issue_first      in   1      south  clk     half cycle  term 0
-issue_last       in   1      south  clk     half cycle  term n-1
-issue_context    in   4      south  clk     half cycle  context index of the job
-issue_mode       in   2      south  clk     half cycle  [0] merge mode, [1] job tag
-issue_count      in   9      south  clk     half cycle  n, stable over all terms of the job
-cfg_valid        in   1      south  clk     half cycle
-cfg_write        in   1      south  clk     half cycle
-cfg_addr         in   8      south  clk     half cycle  tile cfg word address
-cfg_wdata        in   32     south  clk     half cycle
-cfg_rdata        out  32     south  clk     half cycle  0 unless cfg_rvalid
-cfg_rvalid       out  1      south  clk     half cycle
-status_flags     out  3      south  clk     half cycle  the FLAGS register
-test_mode        in   1      south  static              held by case analysis
-scan_en          in   1      south  clk     half cycle
-scan_in          in   2      south  clk     half cycle  shift mode
-scan_out         out  2      south  clk     half cycle  shift mode, 0 in RTL
-===============  ===  =====  =====  ======  ==========  ============================================
+rst_n            in   1      south  clk     555 ps  synchronous, active low
+chain_head       in   1      south  static  555 ps  1 on tile 0, 0 elsewhere
+bank_data        in   64     south  clk     555 ps  operands of the term issued a cycle earlier
+bcast_data       in   32     south  clk     555 ps  as bank_data
+issue_valid      in   1      south  clk     555 ps  0 is a bubble
+issue_first      in   1      south  clk     555 ps  term 0
+issue_last       in   1      south  clk     555 ps  term n-1
+issue_context    in   4      south  clk     555 ps  context index of the job
+issue_mode       in   2      south  clk     555 ps  [0] merge mode, [1] job tag, not read
+issue_count      in   9      south  clk     555 ps  n, stable over all terms of the job
+cfg_valid        in   1      south  clk     555 ps
+cfg_write        in   1      south  clk     555 ps
+cfg_addr         in   8      south  clk     555 ps  tile cfg word address
+cfg_wdata        in   32     south  clk     555 ps
+cfg_rdata        out  32     south  clk     555 ps  0 unless cfg_rvalid
+cfg_rvalid       out  1      south  clk     555 ps
+status_flags     out  3      south  clk     555 ps  the FLAGS register
+test_mode        in   1      south  static  100 ps  held by case analysis, not read
+scan_en          in   1      south  clk     100 ps  not registered, test enable of the clock gates
+scan_in          in   2      south  clk     100 ps  not read in RTL, connected by the scan stitch
+scan_out         out  2      south  clk     100 ps  0 in RTL, driven by the scan stitch
+===============  ===  =====  =====  ======  ======  ==============================================
+
+Scan ports take 4 ns instead of 100 ps in shift mode.
 
 7.2 Tile registers
 ------------------
@@ -415,15 +432,18 @@ others       RO      read 0, writes ignored
 
 The issue signals of a term are at the tile pins one clk cycle before its
 bank_data and bcast_data. issue_first marks term 0 and issue_last term n-1, and
-both are set when n = 1. issue_mode[1] toggles from each job to the next.
+both are set when n = 1. The top toggles issue_mode[1] from each job to the
+next, but the tile keeps its partials apart with the index and round bits that
+each term carries, so it does not read this bit.
 
 A read (cfg_valid = 1, cfg_write = 0) returns cfg_rvalid = 1 with cfg_rdata
 exactly 2 cycles after the pins carry the request. A write takes effect on the
-context store before any term whose issue signals reach the pins 2 or more
+context store before any term whose issue signals reach the pins 1 or more
 cycles after the write.
 
-rst_n must be low at the pins for at least 3 cycles. While it is low,
-chain_in_ready and chain_out_valid are 0.
+rst_n must be low at the pins for at least 3 cycles. The tile registers it once,
+so chain_in_ready and chain_out_valid fall at the second clk edge after rst_n
+falls at the pins, and stay 0 while it is low.
 
 
 8 Outcomes of colliding requests
@@ -468,12 +488,17 @@ two writes to one register                             applied in the order acce
 read and write to one register, both outstanding       the read returns the old or the new value, and the order is free
 read accepted after a write's B response               returns the written value
 PUSH and writes to DESC0 to DESC2                      the entry holds the values of every DESC write accepted before the PUSH and of none after it
-event and a W1C write on one bit in one cycle          the bit is set
-event and PERF_CLEAR in one cycle                      the counter reads 0 after the clear
+event and a W1C write on one bit in one cycle          the bit stays set, in IRQ_STATUS, FLAGS and a tile's FLAGS
+tile FLAGS clear and an earlier job's late flags       the order is free unless the array is idle
+PERF_CLEAR                                             the counters read 0 after it, and an event that reaches a counter in the clear's own cycle is lost
 TILE window read during queued tile writes             queued tile writes have priority on the cfg bus, and a window read waits
 TILE window read after a tile write on one address     returns the written value once the write has used the cfg bus
 TILE window read while a tile write waits in queue     returns the old value
 =====================================================  ==================================================================
+
+A tile's FLAGS are cleared by a tile write, which can overtake the merge and
+chain additions of a job that has issued its last term. Software that needs a
+clean start clears them while STATUS.busy is 0.
 
 8.3 MBIST and traffic
 ---------------------
@@ -509,12 +534,16 @@ Case                                 Outcome
 rst_n during a job                   the job and every queued entry are dropped, and no result beat of them appears
 rst_n with result beats waiting      result_valid falls and the beats are dropped
 rst_n during a bank load             load_ready falls, and the written beats stay in the banks
-rst_n with an AXI access accepted    answered with SLVERR, a PUSH queues nothing
+rst_n, AXI ready signals             awready, wready and arready are low from the 6th clk edge after rst_n falls
+rst_n, handshake before ready falls  accepted in the first axi_clk cycle of the reset and answered with SLVERR
+rst_n with an AXI access accepted    answered with SLVERR, also a TILE window read taken at the reset edge
+rst_n with a PUSH in flight          answered with OKAY or SLVERR, and the entry never runs as a job
+rst_n between AW and W of a write    the second half is held off by ready, then the write completes normally
 rst_n with B or R valid              the response stays valid until taken
 rst_n, new AXI requests              no AW, W or AR is accepted while the core or any tile is in reset
 rst_n during MBIST                   the run aborts, the status clears, and no new run starts until the request has been seen at 0
 first cycle after rst_n ends         an AXI access is held off by ready until the AXI side sees the core and tiles out of reset, then completes with OKAY from reset values
-axi_rst_n during a write             abandoned with no response, and the write may or may not have taken effect
+axi_rst_n during a write             abandoned with no response, but a write already passed to the core takes effect
 axi_rst_n during a read              abandoned with no response
 axi_rst_n, core side                 queued and running jobs, loads, results and every register continue unchanged
 axi_rst_n and irq                    irq is 0 during the reset and follows IRQ_STATUS and IRQ_ENABLE after it
@@ -524,8 +553,11 @@ jtag_trst_n otherwise                jobs, loads and the AXI port are not affect
 first cycle after jtag_trst_n ends   the TAP is in Test-Logic-Reset with IDCODE selected
 ===================================  ================================================================================
 
-An access held off after a reset is never lost or refused, because the ready
-signals only delay it.
+The AXI ready signals come from axi_clk registers only. They fall within 5 clk
+edges of rst_n falling (two synchronizer flops, the core's reset-state register
+and one axi_clk register), which is why a handshake can still complete early in
+a core reset. An access held off after a reset is never lost or refused,
+because the ready signals only delay it.
 
 8.5 AXI errors
 --------------

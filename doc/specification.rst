@@ -159,7 +159,7 @@ Word    Bits     Field
 1       [31:0]   context constant
 ======  =======  ==========================================
 
-Reserved bits read 0 and ignore writes, so an entry stores 47 bits.
+Reserved bits read 0 and ignore writes, so an entry stores 46 bits.
 
 The complex covariance x * conj(y) shows the intended use of the parity fields.
 x = a + jb is held in the bank lanes (real part in lane 0), and y = c + jd comes
@@ -180,43 +180,61 @@ imaginary  A = lane 1, B = broadcast  A = lane 0, B = broadcast, negate   bc - a
 
 The FMA has five register stages, and its result register feeds the addend
 select of the first stage, so the accumulate loop closes in exactly five cycles
-and holds the five partials in flight. Table 5 gives the planned split.
+and holds the five partials in flight. Table 5 gives the split as built. There
+is no leading-zero anticipation.
 
 Table 5. FMA stages
 
 =====  =======================================================================
 Stage  Work
 =====  =======================================================================
-S1     Booth recoding, partial products, exponent difference, addend select
-S2     compression tree, addend alignment shift
-S3     final addition, leading-zero anticipation
-S4     normalization shift
-S5     rounding, special values, result register
+S1     operand classes, special operands, addend select, two 24x12 partial products
+S2     product sum, addend alignment with sticky bit
+S3     75-bit addition
+S4     leading-zero count, normalization shift
+S5     rounding, special results, result register
 =====  =======================================================================
 
-The operand and forward registers load only with a valid term. The FMA stages
-advance with a valid term. After a job's last term they also advance (drain)
-until the next job's first term has entered, and from then on the next job's
-terms push the last partials out. In every other cycle all stages hold, under a
-clock gate whose enable is also forced by reset so that gated flops take their
-reset values. Each slot carries a job tag and its partial index, and the merge
-takes partial k only for k < n. A term therefore lands in partial k mod 5
-whatever the bubbles, and results are bit-identical with and without them.
+The operand and forward registers load only with a valid term, and the FMA
+stages advance with a valid term. After a job's last term they advance four
+more times (drain) to bring that term into the result register, unless the next
+job's first term arrives first and stops the drain. The next job's terms then
+push the remaining partials of the previous job out, so the sequencer issues
+the first min(4, n) terms of every job in consecutive cycles (section 4.3). In
+every other cycle all stages hold, under a clock gate whose enable is also
+forced by reset so that gated flops take their reset values.
+
+Each term carries its partial index, a first-round bit (k < 5), a final bit
+(k + 5 >= n), the last-term bit and the merge mode through the FMA as side
+data. The first-round bit selects the +0 addend, and the last term of a job
+shorter than five terms marks the higher partials as +0. A term therefore
+lands in partial k mod 5 whatever the bubbles, and results are bit-identical
+with and without them.
 
 
 3 Tile
 ======
 
 The tile contains two PEs, the merge unit, the configuration port, the flags
-register and a two-entry skid buffer on the chain in each direction. Every input
-except nbr_in is registered at the tile edge, and every output comes from a
-register.
+register and a two-entry skid buffer on the chain in each direction. Every
+output comes from a register. Every input is registered at the tile edge except
+these:
+
+* nbr_in, which goes through the switchbox straight into PE0's operand register.
+* chain_out_ready, which drives the pop of the outgoing skid buffer.
+* scan_en, which goes straight to the clock gates as their test enable.
+* issue_mode[1], test_mode and scan_in, which no tile logic reads.
+
+The tile needs no job tag, because every term carries its partial index and
+round bits (section 2.5). scan_in is connected when the chains are stitched
+after placement. The tile's sign-off configuration must list issue_mode[1] and
+test_mode as unread inputs.
 
 3.1 Merge
 ---------
 
-The merge unit shares a few pipelined FP32 adders (about three, latency 3
-cycles) between the PE sums, the tile sum and the chain sum. The addition order
+The merge unit shares three pipelined FP32 adders (latency 3 cycles) between
+the PE sums, the tile sum and the chain sum. The addition order
 is fixed, so the reference model and the RTL agree bit for bit:
 
 * PE sum: ((p0 + p1) + (p2 + p3)) + p4.
@@ -244,22 +262,47 @@ collect  upstream words unchanged with last cleared,      that PE's flags
 The head tile sends only its own words. Because no combinational path spans two
 tiles, each link is a register-to-register path through one channel.
 
-3.3 Pending sums
+3.3 Latency
+-----------
+
+Table 7 gives the tile's latencies as measured in simulation, counted in clk
+cycles from the last term's issue signals at the tile pins, or from the event
+named.
+
+Table 7. Tile latencies
+
+==============================================================  ==========
+Path                                                            Cycles
+==============================================================  ==========
+last issue to chain_out_valid, head tile, reduce                24
+last issue to first and second own word, head tile, collect     21, 22
+last partial in the result register to PE0 sum                  10
+last partial in the result register to PE1 sum                  11
+last partial in the result register to tile sum                 14
+chain_in word to chain_out word, reduce (one hop)               5
+chain_in word to chain_out word, collect (pass-through)         2
+last issue to chain_out_valid of tile 7, reduce                 59
+==============================================================  ==========
+
+3.4 Pending sums
 ----------------
 
 A tile holds one pending tile sum (reduce) or two PE sums (collect) for one job.
 The spacing rule of section 4.4 guarantees that the next job's sums are written
 only after the pending ones have left.
 
-3.4 Configuration and flags
+3.5 Configuration and flags
 ---------------------------
 
 The cfg port writes and reads the context stores and the flags register. The
 flags register is the sticky OR of the flags of every FMA, merge addition and
 chain addition in the tile, and drives status_flags. It only feeds the array's
-TILE_FLAGS register, while the flags of each job travel with its sums. A reset of
-the tile clears all control state, contexts, flags, pending sums and skid
-buffers.
+TILE_FLAGS register, while the flags of each job travel with its sums. Its
+clear against a new flag or a late merge is given among the outcomes of
+colliding requests in the interface document.
+
+The tile registers its rst_n input once and resets from that register. The
+reset clears all control state, contexts, flags, pending sums and skid buffers.
 
 
 4 Top level
@@ -268,9 +311,9 @@ buffers.
 4.1 Units
 ---------
 
-Table 7 lists the units of the top level.
+Table 8 lists the units of the top level.
 
-Table 7. Top-level units
+Table 8. Top-level units
 
 ======================  ==============================================================
 Unit                    Function
@@ -291,18 +334,24 @@ Reset synchronizers     rst_n and axi_rst_n, each in its own domain
 4.2 Queue and ordering
 ----------------------
 
-The queue holds 4 entries in the clk domain and runs them strictly in order.
-An entry is a job, a bank load or a tile write, and its descriptor is copied
-into clk registers when it is pushed. The descriptor formats are given in the
-interface document. The ordering rules are:
+The queue holds 4 entries in the clk domain, counting the running one, and
+runs them strictly in order. An entry is a job, a bank load or a tile write, and
+its descriptor is copied into clk registers when it is pushed. The running entry
+leaves the queue when it retires: a job at the issue of its last term, a bank
+load after its last beat, and a tile write when it is sent to the tiles. A job
+that waits for credits or for the spacing rule therefore still counts. The
+descriptor formats are given in the interface document. The ordering rules are:
 
-* A bank load accepts beats only at the head of the queue and after every
-  earlier job has issued its last term. It retires after its last beat is
-  written.
-* A tile write waits until every earlier job has issued its last term, and takes
-  effect before any later job's first term.
-* Stream beats are accepted only for a running job that broadcasts from the load
-  stream.
+* A bank load accepts beats only as the running entry, and no earlier than 4
+  cycles after the previous job's last term (LOAD_GAP = 3, checked a cycle
+  ahead). Beats reach the SRAMs without delay matching while terms read them 5
+  cycles after issue, so the gap keeps every read of the earlier job ahead of
+  the first write. The load retires after its last beat is written.
+* A tile write is sent no earlier than WRITE_GAP = 7 cycles after the previous
+  job's last term, when that job's issue signals have reached every tile, and
+  takes effect before any later job's first term.
+* Stream beats are accepted as soon as the stream job is the running entry,
+  before its first term, into a stream buffer of 2 beats.
 
 The load port therefore never needs a tag, because bank beats and stream beats
 arrive in queue order.
@@ -312,11 +361,22 @@ arrive in queue order.
 
 Terms issue one per cycle. All eight banks are read at the same address in the
 same cycle, and tile t gets bank t's word. Bubbles come only from the load
-stream (no beat yet), from the credit check and from the spacing rule. A job
-starts only when the result buffer has room for all of its results (reduce 1
-beat, collect 8), counting results of earlier jobs still to come, so result_ready
-low never stalls the tiles. Credits are checked one job ahead, so that 256-term
-jobs follow each other with no gap.
+stream (no beat yet), from the credit check and from the spacing rule. A job's
+first min(4, n) terms always issue in consecutive cycles. Otherwise the previous
+job's last partials would wait in the FMA (section 2.5) and its merge would
+collide with the next job's. A bank job issues every term back to back once it
+has started, and a stream job starts only when its first beat, which carries
+four terms, is in the stream buffer.
+
+The result buffer holds 16 beats, with the output register in front of the
+result port in addition. The sequencer keeps 16 credits, one per buffer entry.
+A job starts only when enough credits are free for all of its results (reduce 1
+beat, collect 8), takes them at its first term, and each beat accepted on the
+result port returns one. Results never wait for room, so chain_out_ready of
+tile 7 is tied to 1 and result_ready low never stalls the tiles. Beside tile 7,
+a collector pairs collect words into beats, PE0's word in the low half, and a
+word with last set at an even position is a reduce sum. result_data is cleared
+whenever the output register empties.
 
 4.4 Job spacing
 ---------------
@@ -329,62 +389,66 @@ term as needed.
 The rule counts from last terms because a job's sums appear at a fixed latency
 after its last term. A rule that only spaced job starts lets a long job be
 followed by a short one whose sums trail by a cycle. The longest hold of a
-pending sum is in tile 7. In reduce mode its tile sum waits for seven chain hops
-of 5 cycles, 35 cycles in all. In collect mode its two PE sums wait behind 14
-upstream words, about 30 cycles. JOB_GAP = 48 covers the longer wait with 13
-cycles of margin for the skid buffers and the shared merge adders. Jobs of 48
-terms or more are not slowed by the rule.
+pending sum is in tile 7, which in simulation held its tile sum for 33 cycles
+(reduce) and its two PE sums for 30 cycles (collect). The smallest gap at which
+no sum was overwritten was 36 cycles, so JOB_GAP = 48 leaves 12 cycles of
+margin. Jobs of 48 terms or more are not slowed by the rule.
 
 4.5 Operand path
 ----------------
 
-A bank read reaches the FMA operand register at the fourth clock edge after the
-SRAM read edge (the requirement allows five). Table 8 lists the edges.
+The spine runs along the central row in four columns, and column c holds tiles
+and banks c and 7-c. Read commands, issue signals, broadcast selects and the
+stream word are delay-matched, so every column acts at the same edge. Table 9
+numbers the edges of one term from the sequencer's term register.
 
-Table 8. Bank read to operand register
+Table 9. Edges of one term
 
 ====  ==================================================================
 Edge  Register
 ====  ==================================================================
-1     bank register beside the SRAM
-2     spine register at the central column (broadcast select, or a matching register for the local lanes)
-3     tile port register
-4     PE operand register
+0     term register in the sequencer
+4     address register of every bank
+5     SRAM read
+6     bank register, and the issue signals at the tile pins
+7     lane and broadcast registers, and the operands at the tile pins
+8     tile port register
+9     PE operand register
 ====  ==================================================================
 
-The issue stream is delay-matched along the spine and reaches every tile port
-one cycle ahead of its operands, so that the context store is read in time.
+A bank read therefore reaches the FMA operand register at the fourth clock edge
+after the SRAM read edge (the requirement allows five). The broadcast select and
+the stream word reach the centre through 6 pipeline stages, in step with the
+bank registers. The issue signals reach every tile port one cycle ahead of the
+operands, so that the context store is read in time.
 
 4.6 Latency
 -----------
 
-Table 9 gives the planned latency of a 256-term reduce job on an idle array,
-counted from the first SRAM read edge. A single job is not delayed by the
-spacing rule. The figures are planned, not measured.
+Table 10 gives the latency of a 256-term reduce job on an idle array, as measured
+by the testbench (section 9). Cycles are counted from the clk edge at which the
+PUSH write's W handshake completes. A single job is not delayed by the spacing
+rule.
 
-Table 9. Latency of a 256-term reduction (planned)
+Table 10. Latency of a 256-term reduction
 
 ====================================================  ==========
-Step                                                  Clk cycle
+Step                                                  Clk edge
 ====================================================  ==========
-first term in the operand register                    4
-last term in the operand register                     259
-last partial out of the FMA                           264
-PE sums, three adder levels                           274
-tile sums, PE0 + PE1                                  278
-word leaves tile 7, 8 tiles at 5 cycles               318
-result_valid                                          321
+entry in the queue                                    1
+first term in the term register                       4
+first address in the address registers                8
+first term's issue signals at the tile pins           10
+last term in the term register                        259
+last word out of tile 7                               324
+result_valid                                          325
 ====================================================  ==========
-
-From the PUSH write, about 9 more cycles pass before the first SRAM read (the
-write crosses into clk, the queue starts the job, and the address generators
-issue the read), so reduction_cycles is planned at about 330.
 
 Behind another job, a job's results follow the previous job's by the larger of
-its term count and JOB_GAP, as Table 10 shows for back-to-back jobs without
+its term count and JOB_GAP, as Table 11 shows for back-to-back jobs without
 stream bubbles.
 
-Table 10. Spacing of back-to-back jobs (planned)
+Table 11. Spacing of back-to-back jobs
 
 ======  ==========================  ==================
 Terms   Cycles between last terms   FMAs per cycle
@@ -402,9 +466,9 @@ Terms   Cycles between last terms   FMAs per cycle
 5.1 Clocks
 ----------
 
-Table 11 lists the clocks.
+Table 12 lists the clocks.
 
-Table 11. Clocks
+Table 12. Clocks
 
 ==========  ===============================  ===========  ========================================
 Clock       Source                           Period       Logic
@@ -436,11 +500,14 @@ synchronized done is set.
 rst_n and axi_rst_n are synchronized by two flops in their own domains and used
 as synchronous resets, because the scan flops of ASAP7 have no reset pin. In
 test mode the synchronizers are bypassed. The top passes the synchronized core
-reset to each tile's rst_n through one register. jtag_trst_n resets the TAP
-asynchronously, as IEEE 1149.1 requires, with non-scan flops that have a reset
-pin. Table 12 gives what each reset does when it is asserted alone.
+reset to each tile's rst_n through a register of its own, also in test mode,
+and the tile registers it once more. The core counts as in reset until one
+cycle after the last of these tile reset registers has released. jtag_trst_n
+resets the TAP asynchronously, as IEEE 1149.1 requires, with non-scan flops
+that have a reset pin. Table 13 gives what each reset does when it is asserted
+alone.
 
-Table 12. Resets
+Table 13. Resets
 
 =============  ===========================================================  ===========================================
 Reset          Clears                                                       Keeps
@@ -463,15 +530,15 @@ outcomes for traffic that meets a reset are given in the interface document.
 6 Modes
 =======
 
-Table 13 lists the timing modes. Every mode is closed at SS and FF. The tile has
+Table 14 lists the timing modes. Every mode is closed at SS and FF. The tile has
 func, shift and capture.
 
-Table 13. Modes
+Table 14. Modes
 
 ========  =================================================  =========================================
 Mode      Clocks                                             Held by case analysis
 ========  =================================================  =========================================
-func      clk, axi_clk and jtag_tck as in Table 11           test_mode 0, scan_en 0
+func      clk, axi_clk and jtag_tck as in Table 12           test_mode 0, scan_en 0
 shift     clk and axi_clk 10 ns from their ports, jtag_tck   test_mode 1, scan_en 1
 capture   as func                                            test_mode 1, scan_en 0
 mbist     as func                                            test_mode 0, scan_en 0, SRAM wrappers on BIST
@@ -485,25 +552,38 @@ mbist     as func                                            test_mode 0, scan_e
 --------
 
 The tile is square at 62% utilization (cells and taps over the core). Its side
-is taken from the synthesized cell area A as the square root of A / 0.62,
-rounded so that the number of 0.27 um rows is even, because a flipped copy must
-keep its rails. At the planned 25,000 instances the side is about 73 um (270
-rows). PE0 fills the west half and PE1 the east half, above a southern band that
+is taken from the cell area after the scan swap, with the taps added, as the
+square root of that area over 0.62. It is rounded so that the number of 0.27 um
+rows is even, because a flipped copy must keep its rails. A margin of four rows
+surrounds the core. Table 15 gives the outline at CONTEXT_DEPTH = 16.
+
+Table 15. Tile outline
+
+==============================  ==============
+Item                            Value
+==============================  ==============
+core side                       72.9 um
+rows                            270
+utilization at the floorplan    62.04%
+die side                        75.06 um
+==============================  ==============
+
+PE0 fills the west half and PE1 the east half, above a southern band that
 holds the port registers, the context stores and the merge unit, so the chain
-runs west to east along that band. Table 14 places the pins.
+runs west to east along that band. Table 16 places the pins.
 
-Table 14. Tile pins by edge
+Table 16. Tile pins by edge
 
-=====  =====================================================================
-Edge   Pins
-=====  =====================================================================
-West   chain_in_*, chain_in_ready, nbr_in_*, in the southern third
-East   chain_out_*, chain_out_ready, nbr_out_*, in the southern third
-South  every other pin
-=====  =====================================================================
+=====  =====  ===================================================================
+Edge   Layer  Pins
+=====  =====  ===================================================================
+West   M4     chain_in_*, chain_in_ready, nbr_in_*, from 3 um up to a third of the edge
+East   M4     chain_out_*, chain_out_ready, nbr_out_*, at the heights of the west pins
+South  M5     every other pin, interleaved and spread along the edge
+=====  =====  ===================================================================
 
-West and east pins mirror each other in y, so each link crosses a channel
-straight. Signals use M1 to M6. The power grid has rails on M1 and M2, straps on
+West and east pins are spaced evenly and mirror each other in y, so each link
+crosses a channel straight. Signals use M1 to M6. The power grid has rails on M1 and M2, straps on
 M5 and M6, and the supply pins on M7 straps.
 
 7.2 Top
@@ -540,15 +620,17 @@ cover the die, fed by VDD and VSS bumps that alternate on a 50 um pitch.
 Static IR drop must stay under 3% per rail at 1.25 times the workload's power,
 which is 2.4% at the workload's power. The drops of the two levels add, so the
 budget is shared as 0.5% in the tile and 1.8% in the top, with 0.1% left over.
-Each SRAM macro counts as 3 mW.
+Each SRAM macro counts as 3 mW, an estimate, since the abstract model carries
+no power figures.
 
 8.2 Tile-to-tile links
 ----------------------
 
-A link has one cycle. After 30 ps of setup uncertainty and a 5% derate,
-(1,111 - 30) x 0.95 = 1,027 ps remain. Table 15 splits them.
+A link has one cycle less 30 ps of setup uncertainty, 1,111 - 30 = 1,081 ps.
+Table 17 splits it into segments. The timer applies the 5% derate to the delay
+of each segment, so every share is a derated delay.
 
-Table 15. Link budget
+Table 17. Link budget
 
 ===========================================================  ==========
 Segment                                                      Budget
@@ -559,20 +641,30 @@ or corridor (about 75 um, with repeaters)                    150 ps
 input pin to destination register, through the switchbox     550 ps
 ===========================================================  ==========
 
-The worst link, through the corridor, takes 950 ps and leaves 77 ps for 20 ps of
-skew between tile clock pins and for the derate on the tiles' own trees.
+The worst link, through the corridor, takes 950 ps and leaves 131 ps for 20 ps
+of skew between tile clock pins and for the derate on the tiles' own clock
+trees. The tile's constraints take the period less the setup uncertainty less
+the inside share. Link inputs get an input delay of 1,111 - 30 - 550 = 531 ps,
+and link outputs an output delay of 1,111 - 30 - 250 = 831 ps, so an output
+must be valid 250 ps after the clock edge. The input delay holds the inside of
+the tile to its own share, rather than to the 681 ps that the source and the
+corridor leave, so that the link keeps its margin. The ready signals run the
+other way and take the same budgets.
 
 8.3 Hold and clock pins
 -----------------------
 
 The channels hold no cells, so the tiles pad the links for hold themselves. The
-tile's constraints give its west inputs and east outputs minimum delays that
-cover the 20 ps of pin skew, 8 ps of hold uncertainty and the derate on the
-trees of both tiles. South-edge inputs come
-from registers in the central row and get half a cycle. The top's clock tree
-times each tile clock pin early by the tile's own insertion delay, read from the
-tile's timing views at each corner, so that tile registers and top registers
-are balanced rather than the pins.
+tile's west inputs and east outputs have minimum delays of -30 ps, which cover
+20 ps of skew between tile clock pins and 10 ps of derate on two trees of about
+100 ps at FF. The timer adds the 8 ps of hold uncertainty. South-edge ports face
+registers in the central row and get half a cycle each way. Outside shift mode
+the scan ports get a small budget, because the lockup latch before scan_out
+already takes half of the cycle. The budgets of every tile port are listed in
+the interface document. The top's clock tree times each tile clock pin early by
+the tile's own insertion delay, read from the tile's timing views at each
+corner, so that tile registers and top registers are balanced rather than the
+pins.
 
 8.4 Threshold voltage
 ---------------------
@@ -584,19 +676,25 @@ LVT, and repair moves only critical cells to SLVT.
 9 Throughput figures
 ====================
 
-The testbench reports two figures, which Table 16 defines.
+The testbench reports two figures, which Table 18 defines. The values in the
+last column were measured by the testbench run workload at commit 9d2151b.
 
-Table 16. Throughput figures
+Table 18. Throughput figures
 
-==================  ===============================================================================  ===========
-Figure              Definition                                                                       Target
-==================  ===============================================================================  ===========
-fmas_per_cycle      16 x n x (jobs - 1) over the clk cycles from the first job's last result beat    16.0 or more
-                    to the last job's last result beat, for n = 256 collect-mode covariance jobs
-                    pushed back to back with result_ready held high
-reduction_cycles    clk cycles from the edge at which the PUSH write's W handshake completes to      340 or fewer
-                    result_valid of the sum, for one 256-term reduce job on an idle array
-==================  ===============================================================================  ===========
+==================  ===============================================================================  ============  ========
+Figure              Definition                                                                       Target        Measured
+==================  ===============================================================================  ============  ========
+fmas_per_cycle      16 x n x (jobs - 1) over the clk cycles from the first job's last result beat    16.0 or more  16.000
+                    to the last job's last result beat, for 5 collect-mode covariance jobs of
+                    n = 256 terms pushed back to back with result_ready held high
+reduction_cycles    clk cycles from the edge at which the PUSH write's W handshake completes to      340 or fewer  325
+                    the edge after which result_valid of the sum is high, for one 256-term reduce
+                    job on an idle array
+==================  ===============================================================================  ============  ========
+
+Table 10 breaks reduction_cycles down. The run also reports the start and end of
+the sustained window (1,648.7 ns and 2,786.4 ns from the start of simulation),
+which bound the activity used for power analysis.
 
 
 10 Test
@@ -608,9 +706,9 @@ reduction_cycles    clk cycles from the edge at which the PUSH write's W handsha
 Every flop of the clk and axi_clk domains is a mux-D scan flop, except the first
 stages of synchronizers, the reset synchronizers and the TAP. The scan ports are
 RTL ports at both levels, and the chains are stitched after placement and
-ordered by placement. Table 17 gives the chains.
+ordered by placement. Table 19 gives the chains.
 
-Table 17. Scan chains
+Table 19. Scan chains
 
 ==========  ======  ===============================================================
 Level       Chains  Structure
@@ -633,24 +731,31 @@ one operation per cycle, with all-zero and all-one words::
 
 This is 10 operations per address, 2,560 in all. A run is started and read
 through the TAP, and it starts only when the array is idle and the request has
-been seen low since the last core reset or run. While it runs, load_ready is low
-and no job starts. The access sequence is given in the integration notes.
+been seen low since the last core reset or run. On an idle array, done is set
+2,567 clk cycles after the request enters the clk synchronizer, because the run
+stays active for 4 cycles after the last operation while the last reads are
+compared. While it runs, load_ready is low and no job starts. The BIST write
+data comes from one flop that fans out to all eight SRAMs and is buffered in
+the layout. The access sequence is given in the integration notes.
 
 
 11 Sizing
 =========
 
 CONTEXT_DEPTH (in the package ``cgra_pkg``) sets the tile's size and may range
-from 4 to 16. The present choice is 8. Table 18 gives the sizing figures.
+from 4 to 16. It is set to 16. Trial synthesis of the tile (LVT, SS) gave 18,098
+instances at a depth of 8 and 20,598 at 16, so 16 is the depth within the legal
+range that comes nearest the planned 25,000. Table 20 gives the sizing figures.
 
-Table 18. Sizing
+Table 20. Sizing
 
 =================================  ==========================================
 Item                               Value
 =================================  ==========================================
-CONTEXT_DEPTH                      8
-context bits per PE                8 x 47 = 376
-cgra_tile instances                measured: see runs/
-cgra_tile side                     derived from the measured area: see runs/
-cgra_array own instances           measured: see runs/
+CONTEXT_DEPTH                      16
+context bits per PE                16 x 46 = 736
+cgra_tile cells, synthesized       20,670 (commit 921ea64)
+cgra_tile core side                72.9 um (Table 15)
+cgra_array own cells, synthesized  14,115, of which 5,752 registers
+cgra_array flat cells              174,797
 =================================  ==========================================
