@@ -133,4 +133,95 @@ ci-equiv: equiv-tile vt-tile vt-top
 
 FORCE:
 -include tools/top.mk
+
+# ============================================================================
+# cgra_tile from the clock tree to GDS
+# ============================================================================
+
+.PHONY: clock-tile route-tile eco-tile final-tile gds-tile views-tile-final signoff-tile
+
+clock-tile: $(TILE)/clock.odb
+route-tile: $(TILE)/route.odb
+eco-tile:   $(TILE)/eco.odb
+final-tile: $(TILE)/final.odb $(TILE)/cgra_tile_routed.png
+gds-tile:   $(TILE)/final/cgra_tile.gds
+
+# ----------------------------------------------------------------------------
+# Clock tree and timing repair
+# ----------------------------------------------------------------------------
+
+$(TILE)/clock.stamp: $(TILE)/place.odb $(LAYOUT_COMMON) flow/cgra_tile/clock.tcl FORCE
+	$(content_stamp)
+
+$(TILE)/clock.odb: $(TILE)/clock.stamp
+	$(call layout,flow/cgra_tile/clock.tcl,clock,$(TILE_NETLIST),$(TILE_SDC),$(TILE))
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+$(TILE)/route.stamp: $(TILE)/clock.odb $(LAYOUT_COMMON) flow/cgra_tile/route.tcl FORCE
+	$(content_stamp)
+
+$(TILE)/route.odb: $(TILE)/route.stamp
+	$(call layout,flow/cgra_tile/route.tcl,route,$(TILE_NETLIST),$(TILE_SDC),$(TILE))
+
+# ----------------------------------------------------------------------------
+# Fixes on the routed block
+# ----------------------------------------------------------------------------
+
+$(TILE)/eco.stamp: $(TILE)/route.odb $(LAYOUT_COMMON) flow/cgra_tile/eco.tcl FORCE
+	$(content_stamp)
+
+$(TILE)/eco.odb: $(TILE)/eco.stamp
+	$(call layout,flow/cgra_tile/eco.tcl,eco,$(TILE_NETLIST),$(TILE_SDC),$(TILE))
+
+# ----------------------------------------------------------------------------
+# Fill, final database, netlist and parasitics
+# ----------------------------------------------------------------------------
+
+TILE_FINAL := $(TILE)/final
+
+$(TILE)/final.stamp: $(TILE)/eco.odb $(LAYOUT_COMMON) flow/cgra_tile/finish.tcl FORCE
+	$(content_stamp)
+
+$(TILE)/final.odb: $(TILE)/final.stamp
+	$(call layout,flow/cgra_tile/finish.tcl,final,$(TILE_NETLIST),$(TILE_SDC),$(TILE))
+
+$(TILE_FINAL)/cgra_tile.def $(TILE_FINAL)/cgra_tile.v $(TILE_FINAL)/cgra_tile.spef: $(TILE)/final.odb ;
+
+$(TILE)/cgra_tile_routed.png: $(TILE_FINAL)/cgra_tile.def flow/lib/picture.tcl
+	DEF=$< PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/lib/picture.tcl > $(TILE)/logs/picture_routed.log 2>&1
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# Each cell LEF has a GDS of the same name, without the 1x scale tag
+TECH_LEF  := $(shell echo 'source flow/lib/cells.tcl; puts $$tech_lef' | tclsh)
+CELL_LEFS := $(shell echo 'source flow/lib/cells.tcl; puts $$cell_lefs' | tclsh)
+CELL_GDS  := $(subst _1x_,_,$(subst /lef/,/gds/,$(patsubst %.lef,%.gds,$(CELL_LEFS))))
+
+$(TILE)/gds.stamp: $(TILE_FINAL)/cgra_tile.def flow/lib/gds.py flow/lib/cells.tcl FORCE
+	$(content_stamp)
+
+$(TILE_FINAL)/cgra_tile.gds: $(TILE)/gds.stamp
+	klayout -zz -rd def_file=$(TILE_FINAL)/cgra_tile.def -rd gds_file=$@ \
+	  -rd technology_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  -rd lef_files="$(TECH_LEF) $(CELL_LEFS)" -rd cell_gds_files="$(CELL_GDS)" \
+	  -r flow/lib/gds.py > $(TILE)/logs/gds.log 2>&1 || (tail -30 $(TILE)/logs/gds.log; exit 1)
+	@tail -1 $(TILE)/logs/gds.log
+
+# ----------------------------------------------------------------------------
+# Views for the top and sign-off
+# ----------------------------------------------------------------------------
+
+# The views are written again from the routed database, with extracted wires
+views-tile-final: $(TILE)/final.odb
+	$(MAKE) views-tile TILE_VIEW_SOURCE=$(TILE)/final.odb
+
+signoff-tile: $(TILE)/final.odb $(TILE_FINAL)/cgra_tile.gds
+	signoff run signoff/cgra_tile.toml --out build/signoff/cgra_tile -j $(THREADS)
+-include tools/sim.mk
 -include ci.mk

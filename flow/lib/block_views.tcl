@@ -51,7 +51,11 @@ if {$tree_built} {
 # A routed database is extracted. Anything earlier is estimated from the
 # placement, and its views are labelled as estimates.
 if {$stage eq "final"} {
+  # The timer takes the extracted wires only through a SPEF
+  file mkdir $views
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $views/$block_name.$corner.spef
+  read_spef $views/$block_name.$corner.spef
   set basis "extracted parasitics of the routed block"
 } else {
   estimate_parasitics -placement
