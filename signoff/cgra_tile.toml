@@ -63,3 +63,14 @@ input_ns  = [0.0, 0.555]
 output_ns = [0.0, 0.555]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10.0
+
+# Structure
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "each scan chain ends in a lockup latch before scan_out, so the next level's first flop can take the bit half a cycle later"
+
+[[allow]]
+what   = "unread_input"
+names  = ["issue_mode[1]", "test_mode"]
+reason = "each term carries its partial index and round bits, so the tile needs no job tag; the tile's reset arrives registered from the top, so test mode has nothing to bypass here; both ports are kept for the planned pin list"
