@@ -1,0 +1,20 @@
+====
+Runs
+====
+
+Every run that decided something is listed in Table 1, newest last, with a
+record of its own beside this file. Timing is at the SS corner (0.63 V,
+100 C) with 5% derate and 30 ps setup uncertainty, and before the clock tree
+it uses ideal clocks and placement parasitics. Hold before the clock tree is
+listed for information only.
+
+.. table:: Table 1. Runs
+
+   ====  ==========  ===========  ========  ==========  ========  =========  ========  =====  ===========
+   Run   Level       Commit       Stage     WNS (ps)    TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)
+   ====  ==========  ===========  ========  ==========  ========  =========  ========  =====  ===========
+   R01   cgra_tile   uncommitted  placed    +31.9       0         -10        n/a       n/a    3,194
+   R02   cgra_tile   921ea64      placed    +13.6       0         -8.0       n/a       n/a    3,406
+   R03   cgra_array  uncommitted  placed    +185.3      0         -14.6      n/a       n/a    see record
+   R04   cgra_tile   d969ad1      signoff   +54.1       0         +10.9      0         0      3,527
+   ====  ==========  ===========  ========  ==========  ========  =========  ========  =====  ===========
