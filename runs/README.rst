@@ -17,4 +17,5 @@ listed for information only.
    R02   cgra_tile   921ea64      placed    +13.6       0         -8.0       n/a       n/a    3,406
    R03   cgra_array  uncommitted  placed    +185.3      0         -14.6      n/a       n/a    see record
    R04   cgra_tile   d969ad1      signoff   +54.1       0         +10.9      0         0      3,527
+   R05   cgra_tile   06acba1      PASS      +54.1       0         +10.9      0         0      3,527
    ====  ==========  ===========  ========  ==========  ========  =========  ========  =====  ===========
