@@ -53,7 +53,7 @@ ci-signoff-tile:
 ci-early-tile: $(TILE)/gplace.odb
 	signoff run signoff/cgra_tile.toml --early $(TILE)/gplace.def --out $(CI_OUT)/cgra_tile.early -j 2
 
-ci-early-array: synth-top
+ci-early-array: synth-top views-tile
 	signoff run signoff/cgra_array.toml --early build/cgra_array/synth/cgra_array.v --out $(CI_OUT)/cgra_array.early -j 2
 
 # ----------------------------------------------------------------------------
