@@ -9,21 +9,26 @@ TOP_CONSTRAINTS := $(wildcard constraints/cgra_array/*.sdc) /opt/signoff/sdc.tcl
 TOP_NETLIST     := $(TOP)/synth/cgra_array.v
 TOP_LAYOUT      := flow/lib/cells.tcl flow/lib/setup.tcl flow/cgra_array/setup.tcl $(TOP_CONSTRAINTS) tools/top.mk
 
-# The tile's views come from its latest database: the placed one now, the
-# routed one (final.odb) once it exists.
-TILE_VIEW_SOURCE ?= $(TILE)/place.odb
+# The tile's views come from its latest database. Only the routed one
+# (final.odb) gives final views; those from earlier stages are labelled as
+# estimates, and a placed tile has no tree, so its clock pin carries every
+# register's load and no insertion delay.
+TILE_VIEW_SOURCE ?= $(firstword $(wildcard $(TILE)/final.odb $(TILE)/route.odb $(TILE)/clock.odb) $(TILE)/place.odb)
 TILE_VIEWS       := $(TILE)/views
 TILE_VIEW_FILES  := $(TILE_VIEWS)/cgra_tile.lef $(TILE_VIEWS)/cgra_tile.slow.lib $(TILE_VIEWS)/cgra_tile.fast.lib
 SRAM_LIB         := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 
-.PHONY: views-tile synth-top floorplan-top place-top clock-top picture-top clean-top
+.PHONY: views-tile synth-top floorplan-top place-top clock-top route-top final-top gds-top picture-top check-top clean-top
 
 views-tile:    $(TILE_VIEW_FILES) $(TILE_VIEWS)/cgra_tile.typical.lib
 synth-top:     $(TOP_NETLIST)
 floorplan-top: $(TOP)/scan.odb
 place-top:     $(TOP)/place.odb
 clock-top:     $(TOP)/clock.odb
-picture-top:   $(TOP)/cgra_array.png
+route-top:     $(TOP)/route.odb
+final-top:     $(TOP)/final.odb
+gds-top:       $(TOP)/final/cgra_array.gds
+picture-top:   $(TOP)/cgra_array.png $(TOP)/cgra_array_routed.png
 
 # ----------------------------------------------------------------------------
 # Tile views, one corner a session
@@ -39,8 +44,12 @@ define block_views
 	@cat $(TILE)/logs/views_$(1).time
 endef
 
-$(TILE)/views.stamp: $(TILE_VIEW_SOURCE) flow/lib/block_views.tcl flow/lib/cells.tcl $(TILE_CONSTRAINTS) tools/top.mk FORCE
-	$(content_stamp)
+# The database is hashed, not made a prerequisite, so that no top target
+# runs a stage of the tile's flow
+$(TILE)/views.stamp: flow/lib/block_views.tcl flow/lib/cells.tcl $(TILE_CONSTRAINTS) tools/top.mk FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) $(TILE_VIEW_SOURCE) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(TILE_VIEWS)/cgra_tile.lef $(TILE_VIEWS)/cgra_tile.slow.lib &: $(TILE)/views.stamp
 	$(call block_views,slow)
@@ -88,9 +97,11 @@ $(TOP)/scan.odb: $(TOP)/floorplan.stamp
 # Placement
 # ----------------------------------------------------------------------------
 
-$(TOP)/place.odb: export TILE_VIEWS := $(TILE_VIEWS)
+$(TOP)/place.odb: export TILE_VIEWS  := $(TILE_VIEWS)
+$(TOP)/place.odb: export TILE_CHAINS := $(TILE)/scan_chains.txt
 
-$(TOP)/place.stamp: $(TOP)/scan.odb $(TOP_LAYOUT) flow/cgra_array/place.tcl FORCE
+$(TOP)/place.stamp: $(TOP)/scan.odb $(TOP_LAYOUT) $(TILE)/scan_chains.txt flow/lib/scan_stitch_top.tcl \
+                    flow/cgra_array/place.tcl FORCE
 	$(content_stamp)
 
 $(TOP)/place.odb: $(TOP)/place.stamp
@@ -102,14 +113,65 @@ $(TOP)/place.odb: $(TOP)/place.stamp
 
 $(TOP)/clock.odb: export TILE_VIEWS := $(TILE_VIEWS)
 
-$(TOP)/clock.stamp: $(TOP)/place.odb $(TOP_LAYOUT) flow/cgra_array/clock.tcl FORCE
+$(TOP)/clock.stamp: $(TOP)/place.odb $(TOP_LAYOUT) flow/cgra_array/clock.tcl flow/cgra_array/clock_report.tcl \
+                    flow/cgra_array/axi_clock.tcl flow/lib/clock_arrivals.tcl FORCE
 	$(content_stamp)
 
 $(TOP)/clock.odb: $(TOP)/clock.stamp
 	$(call layout,flow/cgra_array/clock.tcl,clock,$(TOP_NETLIST),$(TOP_SDC),$(TOP))
 
 # ----------------------------------------------------------------------------
-# Picture
+# Routing
+# ----------------------------------------------------------------------------
+
+$(TOP)/route.odb: export TILE_VIEWS := $(TILE_VIEWS)
+
+$(TOP)/route.stamp: $(TOP)/clock.odb $(TOP_LAYOUT) flow/cgra_array/route.tcl flow/cgra_array/axi_clock.tcl \
+                    flow/lib/clock_arrivals.tcl FORCE
+	$(content_stamp)
+
+$(TOP)/route.odb: $(TOP)/route.stamp
+	$(call layout,flow/cgra_array/route.tcl,route,$(TOP_NETLIST),$(TOP_SDC),$(TOP))
+
+# ----------------------------------------------------------------------------
+# Fill, final database, netlist and parasitics
+# ----------------------------------------------------------------------------
+
+$(TOP)/final.odb: export TILE_VIEWS := $(TILE_VIEWS)
+
+$(TOP)/final.stamp: $(TOP)/route.odb $(TOP_LAYOUT) flow/cgra_array/finish.tcl flow/cgra_array/clock_report.tcl \
+                    flow/lib/clock_arrivals.tcl FORCE
+	$(content_stamp)
+
+$(TOP)/final.odb: $(TOP)/final.stamp
+	$(call layout,flow/cgra_array/finish.tcl,final,$(TOP_NETLIST),$(TOP_SDC),$(TOP))
+
+$(TOP)/final/cgra_array.def $(TOP)/final/cgra_array.v $(TOP)/final/cgra_array.spef: $(TOP)/final.odb ;
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The tile comes from its own GDS. The SRAM has a LEF view only and stays an
+# empty cell, which sign-off reads as a black box.
+TILE_GDS := $(TILE)/final/cgra_tile.gds
+
+$(TOP)/gds.stamp: $(TOP)/final/cgra_array.def $(TILE_VIEWS)/cgra_tile.lef flow/cgra_array/gds.py \
+                  flow/lib/cells.tcl FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) $(TILE_GDS) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP)/final/cgra_array.gds: $(TOP)/gds.stamp
+	klayout -zz -rd def_file=$(TOP)/final/cgra_array.def -rd gds_file=$@ \
+	  -rd technology_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(TILE_VIEWS)/cgra_tile.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef" \
+	  -rd cell_gds_files="$(CELL_GDS) $(TILE_GDS)" -rd empty_cells=fakeram_256x64 \
+	  -r flow/cgra_array/gds.py > $(TOP)/logs/gds.log 2>&1 || (tail -30 $(TOP)/logs/gds.log; exit 1)
+	@tail -1 $(TOP)/logs/gds.log
+
+# ----------------------------------------------------------------------------
+# Pictures
 # ----------------------------------------------------------------------------
 
 $(TOP)/picture.stamp: $(TOP)/place.odb flow/lib/picture.tcl flow/lib/cells.tcl FORCE
@@ -118,6 +180,19 @@ $(TOP)/picture.stamp: $(TOP)/place.odb flow/lib/picture.tcl flow/lib/cells.tcl F
 $(TOP)/cgra_array.png: $(TOP)/picture.stamp
 	DEF=$(TOP)/place.def PNG=$@ EXTRA_LEFS="$(TILE_VIEWS)/cgra_tile.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/lib/picture.tcl > $(TOP)/logs/picture.log 2>&1
+
+$(TOP)/cgra_array_routed.png: $(TOP)/final/cgra_array.def flow/lib/picture.tcl
+	DEF=$< PNG=$@ EXTRA_LEFS="$(TILE_VIEWS)/cgra_tile.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/lib/picture.tcl > $(TOP)/logs/picture_routed.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Scan chains against their definition
+# ----------------------------------------------------------------------------
+
+check-top: $(TOP)/final.odb
+	BUILD=$(TOP) $(LAYOUT_TOOL) -no_splash -exit flow/cgra_array/scan_check.tcl > $(TOP)/logs/scan_check.log 2>&1 \
+	  || (tail -30 $(TOP)/logs/scan_check.log; exit 1)
+	@tail -1 $(TOP)/logs/scan_check.log
 
 clean-top:
 	rm -rf $(TOP)
