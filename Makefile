@@ -225,3 +225,4 @@ signoff-tile: $(TILE)/final.odb $(TILE_FINAL)/cgra_tile.gds
 	signoff run signoff/cgra_tile.toml --out build/signoff/cgra_tile -j $(THREADS)
 -include tools/sim.mk
 -include ci.mk
+-include checks.mk

@@ -137,6 +137,14 @@ set_input_delay {*}$core_outside -min 0 $scan_inputs
 set_output_delay {*}$core_outside -max $scan_budget $scan_outputs
 set_output_delay {*}$core_outside -min 0 $scan_outputs
 
+# Each chain ends in a tile's lockup latch, which passes its bit on the
+# falling edge, and outside shift nothing samples scan_out. It is given a
+# second cycle there, with hold kept at the launching edge.
+if {!$shift_mode} {
+  set_multicycle_path -setup 2 -to $scan_outputs
+  set_multicycle_path -hold 1 -to $scan_outputs
+}
+
 # ----------------------------------------------------------------------------
 # Asynchronous inputs and crossings
 # ----------------------------------------------------------------------------

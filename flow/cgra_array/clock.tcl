@@ -1,5 +1,5 @@
 # ============================================================================
-# clock.tcl : cgra_array clock trees, first pass
+# clock.tcl : cgra_array clock trees, timing repair and legal placement
 # ============================================================================
 
 set build   $::env(BUILD)
@@ -7,44 +7,173 @@ set reports $build/reports
 
 read_db $build/place.odb
 source flow/cgra_array/setup.tcl
+source flow/cgra_array/axi_clock.tcl
 set_routing_layers -signal $routing_layers -clock $routing_layers
 read_sdc $::env(SDC)
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ----------------------------------------------------------------------------
+
+# The tree builder would put the SRAMs on the macro tree with the tiles,
+# whose pins it times early by their own insertion delay, and so clock them
+# well before the registers around them. Their pins are taken off here and
+# hung on the register tree once it is built.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+  lappend srams $inst
+  [$inst findITerm clk] disconnect
+}
 
 # ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
 
-# The platform prices clock wires at the M2 and M3 average. The trunks run
-# on M5, whose resistance is less than half of that.
-set_wire_rc -clock -layer M5
-
-# The tiles' clock pins count with the insertion delay of their timing
-# views, so that tile registers and top registers are balanced.
+# Each tile clock pin is timed early by the insertion delay that its timing
+# view gives, so that the tiles' registers meet the top's
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -max_skew 30
-
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
-# Port budgets follow the tree once it is built
+# ----------------------------------------------------------------------------
+# SRAMs on the register tree
+# ----------------------------------------------------------------------------
+
+# Leaf nets of the ungated clk tree, with their driver's place
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match {*DFF*} [[$inst getMaster] getName]] && ![string match SDFH* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL" || [dict exists $leaves [$net getName]]} continue
+  set driver NULL
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set driver $pin
+    }
+  }
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set path [$driver getInst]
+  set root ""
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set upper [[$path findITerm A] getNet]
+    if {[llength [$upper getBTerms]]} {
+      set root [[lindex [$upper getBTerms] 0] getName]
+      break
+    }
+    set path NULL
+    foreach pin [$upper getITerms] {
+      if {[$pin isOutputSignal] && [string match BUF* [[[$pin getInst] getMaster] getName]]} {
+        set path [$pin getInst]
+      }
+    }
+    if {$path eq "NULL"} break
+  }
+  if {$root ne "clk"} continue
+  dict set leaves [$net getName] [list $net {*}[[$driver getInst] getLocation]]
+}
+
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the net
+# that feeds the nearest leaf buffer, so that it is clocked with the
+# registers around it and its pin and wire load no leaf
+set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set bank 0
+foreach inst $srams {
+  set pin [$inst findITerm clk]
+  set pin_box [$pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set nearest ""
+  set distance 0
+  dict for {name leaf} $leaves {
+    lassign $leaf net x y
+    set gap [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $gap < $distance} {
+      set nearest $net
+      set distance $gap
+    }
+  }
+  foreach driver [$nearest getITerms] {
+    if {[$driver isOutputSignal]} {
+      set feed [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+
+  # The buffer stands just outside the SRAM's pin edge
+  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$bank]
+  set box [$inst getBBox]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set buffer_x [expr {[$box xMin] - 2 * [$buffer_master getWidth]}]
+  } else {
+    set buffer_x [expr {[$box xMax] + [$buffer_master getWidth]}]
+  }
+  $buffer setLocation $buffer_x $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed
+  set output [odb::dbNet_create $block sram_clock_$bank]
+  [$buffer findITerm Y] connect $output
+  $pin connect $output
+  $output setSigType CLOCK
+  puts [format "clock: %s clocked beside the leaf buffer of %s, %.1f um away" \
+    [$inst getName] [$nearest getName] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+  incr bank
+}
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# axi_clk latency
+# ----------------------------------------------------------------------------
+
+balance_axi_clock {estimate_parasitics -placement}
+
+# ----------------------------------------------------------------------------
+# Constraints after the tree
+# ----------------------------------------------------------------------------
+
+# Port budgets now count from the mean arrival at the registers
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-unset_case_analysis [get_ports scan_en]
-
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# The SRAM inputs need about 50 ps of hold at each corner, and the buffers
+# for it go beside their pin edges
+repair_design
+repair_timing -setup -setup_margin 20
+repair_timing -hold -hold_margin 10
+
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------
 
-report_clock_skew -digits 1 > $reports/clock_skew.rpt
-report_clock_latency -digits 1 > $reports/clock_latency.rpt
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 \
+  > $reports/clock_endpoints.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 \
+  > $reports/clock_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/clock_electrical.rpt
+report_clock_skew -digits 1 > $reports/clock_skew.rpt
+source flow/cgra_array/clock_report.tcl
 
 write_db $build/clock.odb
 write_def $build/clock.def

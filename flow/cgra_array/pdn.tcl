@@ -34,12 +34,15 @@ add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -of
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400 -offset 1.000
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.800 -offset 2.000
 
-# The M8 and M9 straps repeat every 10 um, five times in a bump pitch. A VDD
-# strap runs 2.5 um to one side of each bump line and a VSS strap 2.5 um to
-# the other, so that a pad covers two straps of each net. The offset sets the
-# centre of the first strap, VDD, from the core edge.
-set strap_width 1.600
-set strap_pitch 10.000
+# The M8 and M9 straps of each net repeat every 5 um, ten times in a bump
+# pitch. A VDD strap runs 1.25 um to one side of each bump line and a VSS
+# strap 1.25 um to the other, so that a pad covers three or four straps of
+# each net. The offset sets the centre of the first strap, VDD, from the core
+# edge. M8 and M9 are thin (0.4 ohm a square): at a 10 um pitch the static
+# drop at the SRAMs was 2.1%, over the top's share. Straps over 1 um wide
+# need 1 um of spacing, which sets the width at 1.4 um.
+set strap_width 1.400
+set strap_pitch 5.000
 set strap_gap   [expr {$strap_pitch / 2.0 - $strap_width}]
 set m9_offset [expr {fmod($bump_left - $margin - $strap_pitch / 4.0 + $strap_pitch, $strap_pitch)}]
 set m8_offset [expr {fmod($bump_bottom - $margin - $strap_pitch / 4.0 + $strap_pitch, $strap_pitch)}]

@@ -10,9 +10,10 @@ source flow/cgra_array/setup.tcl
 set_routing_layers -signal $routing_layers -clock $routing_layers
 read_sdc $::env(SDC)
 
-# scan_en is left free in the layout so that its net gets a buffer tree and
-# the shift paths are repaired too. Sign-off holds it in each mode.
-unset_case_analysis [get_ports scan_en]
+# scan_en and test_mode are left free in the layout so that their nets get
+# buffer trees and the shift paths are repaired too. Sign-off holds them in
+# each mode.
+unset_case_analysis [get_ports {scan_en test_mode}]
 
 # ----------------------------------------------------------------------------
 # Global placement
@@ -21,6 +22,14 @@ unset_case_analysis [get_ports scan_en]
 # The top's own logic fills about a quarter of its rows. A target density
 # well above that keeps each unit together beside the pins it serves.
 global_placement -timing_driven -density 0.60
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Chains are stitched by location once the flops have their places. The
+# latches start on their last flop and are legalized with the rest.
+source flow/lib/scan_stitch_top.tcl
 
 write_db $build/gplace.odb
 write_def $build/gplace.def

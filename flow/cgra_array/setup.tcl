@@ -27,5 +27,10 @@ foreach corner {slow fast} {
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
+# Estimates follow the extraction rules, so that the trees are balanced and
+# paths repaired on the wire values that sign-off extracts. Without them the
+# long clk trunks came out 40 ps slower than extracted at the slow corner.
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+
 # M8 and M9 carry only the supply straps
 set routing_layers M2-M7
