@@ -226,3 +226,5 @@ signoff-tile: $(TILE)/final.odb $(TILE_FINAL)/cgra_tile.gds
 -include tools/sim.mk
 -include ci.mk
 -include checks.mk
+-include tools/views.mk
+-include release.mk

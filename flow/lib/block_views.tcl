@@ -18,6 +18,11 @@ set views      $::env(VIEWS)
 foreach file [concat $libraries($corner,LVT) $libraries($corner,SLVT) $libraries($corner,RVT)] {
   read_liberty $file
 }
+if {[info exists ::env(MACRO_LIBS)]} {
+  foreach file $::env(MACRO_LIBS) {
+    read_liberty $file
+  }
+}
 read_db $database
 source $platform_dir/setRC.tcl
 
