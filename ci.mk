@@ -45,10 +45,10 @@ ci-gate-tile: $(foreach mode,$(GATE_MODES),$(TILE)/gate_$(mode).pass)
 # ----------------------------------------------------------------------------
 
 ci-signoff-array:
-	signoff run signoff/cgra_array.toml --only lock,design,bench,mutants --out $(CI_OUT)/cgra_array -j $(CI_CORES)
+	signoff run signoff/cgra_array.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/cgra_array -j $(CI_CORES)
 
 ci-signoff-tile:
-	signoff run signoff/cgra_tile.toml --only lock,design,bench,mutants --out $(CI_OUT)/cgra_tile -j $(CI_CORES)
+	signoff run signoff/cgra_tile.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/cgra_tile -j $(CI_CORES)
 
 ci-early-tile: $(TILE)/gplace.odb
 	signoff run signoff/cgra_tile.toml --early $(TILE)/gplace.def --out $(CI_OUT)/cgra_tile.early -j 2
