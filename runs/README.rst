@@ -18,4 +18,6 @@ listed for information only.
    R03   cgra_array  uncommitted  placed    +185.3      0         -14.6      n/a       n/a    see record
    R04   cgra_tile   d969ad1      signoff   +54.1       0         +10.9      0         0      3,527
    R05   cgra_tile   06acba1      PASS      +54.1       0         +10.9      0         0      3,527
+   R06   cgra_array  88f2700      routed    +156.4      0         +8.8       0         0      see record
+   R07   both        88f2700      netlists  n/a         n/a       n/a        n/a       n/a    n/a
    ====  ==========  ===========  ========  ==========  ========  =========  ========  =====  ===========
