@@ -544,6 +544,18 @@ capture   as func                                            test_mode 1, scan_e
 mbist     as func                                            test_mode 0, scan_en 0, SRAM wrappers on BIST
 ========  =================================================  =========================================
 
+The constraints hold one exception inside a clock. In func, capture and mbist,
+the paths to scan_out get a second clk cycle for setup (hold stays at the
+launching edge). Each top-level chain ends in a tile's lockup latch, which
+passes its bit on the falling edge, and the long wire from the east tiles to the
+west edge does not fit half a cycle. The relaxation is safe because scan_out
+carries data only in shift mode. The test protocol strobes scan_out only while
+scan_en is 1, and in func and mbist (test_mode 0) the port has no function at
+all. In capture the tester applies one capture pulse with scan_en at 0 and
+strobes nothing, so no value of scan_out in these three modes is ever observed.
+In shift, where it is observed, scan_out is timed against its full 4 ns budget
+without any exception.
+
 
 7 Floorplan
 ===========
