@@ -1,0 +1,34 @@
+# ============================================================================
+# checks.mk : flat timing and target checks across levels
+# ============================================================================
+
+.PHONY: flat-timing check-targets
+
+CHECKS       := build/checks
+FLAT_MODES   ?= func shift capture mbist
+LATENCY_RUN  := $(CHECKS)/latency
+
+# ----------------------------------------------------------------------------
+# Flat timing, one session a mode with both corners
+# ----------------------------------------------------------------------------
+
+# Each mode runs to the end, so that one report holds every mode's table
+flat-timing:
+	@mkdir -p $(CHECKS)
+	@status=0; for mode in $(FLAT_MODES); do \
+	  MODE=$$mode sta -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $(CHECKS)/flat_$$mode.log 2>&1; \
+	  sed -n '/^Flat timing/,$$p' $(CHECKS)/flat_$$mode.log | grep -v '^Warning'; \
+	  tail -1 $(CHECKS)/flat_$$mode.log | grep -qx PASS || { echo "flat timing $$mode: see $(CHECKS)/flat_$$mode.log"; status=1; }; \
+	done; exit $$status
+
+# ----------------------------------------------------------------------------
+# Targets that sign-off does not measure
+# ----------------------------------------------------------------------------
+
+$(LATENCY_RUN)/Vlatency_tb: $(TOP_RTL) tb/fakeram_256x64.v tb/cells/asap7_cells.v tests/latency/latency_tb.sv
+	@mkdir -p $(@D)
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module latency_tb \
+	  -Mdir $(@D) $^ > $(@D)/build.log 2>&1 || (tail -30 $(@D)/build.log; exit 1)
+
+check-targets: $(LATENCY_RUN)/Vlatency_tb
+	python3 scripts/check_targets.py --latency-bench $<
