@@ -12,7 +12,7 @@ views-top: $(TOP_VIEWS)/cgra_array.slow.lib $(TOP_VIEWS)/cgra_array.fast.lib $(T
 define top_views
 	@mkdir -p $(TOP_VIEWS) $(TOP)/logs
 	BLOCK=cgra_array BLOCK_DB=$(TOP)/final.odb CORNER=$(1) VIEWS=$(TOP_VIEWS) SDC=$(TOP_SDC) \
-	MACRO_LIBS="$(TILE_VIEWS)/cgra_tile.$(1).lib $(SRAM_LIB)" \
+	VIEW_MACRO_LIBS="$(TILE_VIEWS)/cgra_tile.$(1).lib $(SRAM_LIB)" \
 	$(TIMER) -o $(TOP)/logs/views_$(1).time \
 	$(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit flow/lib/block_views.tcl > $(TOP)/logs/views_$(1).log 2>&1 \
 	  || (tail -30 $(TOP)/logs/views_$(1).log; exit 1)
