@@ -18,8 +18,8 @@ set views      $::env(VIEWS)
 foreach file [concat $libraries($corner,LVT) $libraries($corner,SLVT) $libraries($corner,RVT)] {
   read_liberty $file
 }
-if {[info exists ::env(MACRO_LIBS)]} {
-  foreach file $::env(MACRO_LIBS) {
+if {[info exists ::env(VIEW_MACRO_LIBS)]} {
+  foreach file $::env(VIEW_MACRO_LIBS) {
     read_liberty $file
   }
 }
