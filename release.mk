@@ -34,3 +34,13 @@ signoff:
 	signoff run signoff/cgra_array.toml --out build/signoff/cgra_array -j $(THREADS)
 	$(MAKE) scan-tile xcheck-tile scan-top xcheck-top mbist-netlist check-top
 	$(MAKE) -k flat-timing check-targets
+
+# ----------------------------------------------------------------------------
+# Pictures for the documents, scaled down from the routed layouts
+# ----------------------------------------------------------------------------
+
+.PHONY: doc-images
+
+doc-images: $(TILE)/cgra_tile_routed.png $(TOP)/cgra_array_routed.png
+	convert $(TOP)/cgra_array_routed.png -resize 640x doc/images/cgra_array.png
+	convert $(TILE)/cgra_tile_routed.png -resize 480x doc/images/cgra_tile.png
