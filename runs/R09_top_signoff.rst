@@ -56,10 +56,12 @@ latches; ``[[inserted]]`` can name added ports but not a macro's inputs, so
 these stand in ``signoff/pending`` as tool rows, with the chain trace
 (``make check-top``) and the scan shift simulation (R07) in their place.
 The RTL check also left two registers undecided,
-u_registers.cfg_read_addr[6] and [7]: they are loaded only with 0, and
-synthesis ties their next state to 0, which no proof from a free start
-state can equate. They are now listed under ``[[retimed]]`` with that
-reason.
+u_registers.cfg_read_addr[6] and [7], which are loaded only with 0. Listing
+them under ``[[retimed]]`` changed nothing (a ``--only rtl,equiv`` run
+after it gave the same result): the random cycles that would settle them see
+differences that all come through the 18 scan lockup latches, which have no
+RTL partner. That item stands as a tool row too, with the bench on the
+final netlist (gatesim) and the chain trace in its place.
 
 Not in this run: the rebuilt views of the top (``make views-top``) and the
 hand-off folder; no check reads them.

@@ -160,8 +160,3 @@ input_ns  = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10.0
-
-# Registers that synthesis simplified
-[[retimed]]
-registers = ["u_registers.cfg_read_addr[6]", "u_registers.cfg_read_addr[7]"]
-reason    = "the two top bits of the tile-window word address are always loaded as 0, so synthesis ties their next state to 0; the RTL holds them from an arbitrary start state until the first window read, which no proof from a free start state can equate"
