@@ -139,8 +139,11 @@ set_output_delay {*}$core_outside -min 0 $scan_outputs
 
 # Each chain ends in a tile's lockup latch, which passes its bit on the
 # falling edge, and outside shift nothing samples scan_out. It is given a
-# second cycle there, with hold kept at the launching edge.
-if {!$shift_mode} {
+# second cycle there, with hold kept at the launching edge. The netlist
+# before the scan stitch ties scan_out, so the relaxation waits for the
+# lockup latches.
+set stitched [llength [get_cells -quiet scan_lockup_*]]
+if {!$shift_mode && $stitched} {
   set_multicycle_path -setup 2 -to $scan_outputs
   set_multicycle_path -hold 1 -to $scan_outputs
 }
