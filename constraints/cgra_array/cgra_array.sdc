@@ -56,11 +56,19 @@ set_case_analysis $test_mode_value [get_ports test_mode]
 # The tester holds scan_en high to shift and low to capture
 set_case_analysis $scan_en_value [get_ports scan_en]
 
-# While March C- runs, the controller's run flag holds every SRAM wrapper on
-# its BIST port, so mbist mode times only that port. The flag's flop drives
-# its complement (QN), so 0 on that pin is a run.
+# While March C- runs, the controller's run flag (u_mbist.active) holds every
+# SRAM wrapper on its BIST port, so mbist mode times only that port. The
+# flag's register is found by its RTL name, and its output is set to the
+# level that a run gives it (0 on QN, 1 on Q).
 if {$::cgra_mode eq "mbist"} {
-  set_case_analysis 0 [get_pins {u_mbist.active$_DFFE_PP_/QN}]
+  set run_flag [get_cells -quiet {u_mbist.active*}]
+  if {[llength $run_flag] != 1} {
+    error "mbist mode: [llength $run_flag] registers match u_mbist.active*, one expected"
+  }
+  foreach pin [get_pins -of_objects $run_flag -filter "direction == output"] {
+    set pin_name [get_property $pin lib_pin_name]
+    set_case_analysis [expr {$pin_name eq "QN" ? 0 : 1}] $pin
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -136,17 +144,6 @@ set_input_delay {*}$core_outside -max $scan_budget $scan_inputs
 set_input_delay {*}$core_outside -min 0 $scan_inputs
 set_output_delay {*}$core_outside -max $scan_budget $scan_outputs
 set_output_delay {*}$core_outside -min 0 $scan_outputs
-
-# Each chain ends in a tile's lockup latch, which passes its bit on the
-# falling edge, and outside shift nothing samples scan_out. It is given a
-# second cycle there, with hold kept at the launching edge. The netlist
-# before the scan stitch ties scan_out, so the relaxation waits for the
-# lockup latches.
-set stitched [llength [get_cells -quiet scan_lockup_*]]
-if {!$shift_mode && $stitched} {
-  set_multicycle_path -setup 2 -to $scan_outputs
-  set_multicycle_path -hold 1 -to $scan_outputs
-}
 
 # ----------------------------------------------------------------------------
 # Asynchronous inputs and crossings

@@ -4,7 +4,7 @@
 
 set block       [ord::get_db_block]
 set dbu         [$block getDbUnitsPerMicron]
-set chain_file  $::env(BUILD)/scan_chains.txt
+set chain_file  $::env(BUILD)/scan_chains_stitched.txt
 set tile_chains $::env(TILE_CHAINS)
 
 # Center of a placed instance, port or pin, in database units
@@ -97,7 +97,7 @@ set total [llength $flops]
 # Shares
 # ----------------------------------------------------------------------------
 
-# Chain 2t+i takes the top's share and then chain i of tile t. The shares
+# Chain 2t+i takes chain i of tile t and then the top's share. The shares
 # make every chain the same length, to within one flop.
 set tile_flops 0
 dict for {index length} $tile_length {
@@ -200,9 +200,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # ----------------------------------------------------------------------------
 
 # A lockup latch is open while its clock is low, so the bit that it passes on
-# is held for half a cycle after the launching edge. One sits wherever the
-# chain leaves axi_clk flops and one on the top's side of each tile's
-# scan_in. Latches take the clock at its port, ahead of any clock gate.
+# is held for half a cycle after the launching edge. The tile's chain ends in
+# one, ahead of the axi_clk flops, and one sits wherever the chain leaves
+# them. Latches take the clock at its port, ahead of any clock gate.
 proc add_lockup {name data clock location} {
   set block [ord::get_db_block]
   set latch [odb::dbInst_create $block [[ord::get_db] findMaster $::lockup_latch] $name]
@@ -252,22 +252,22 @@ proc free_output {port} {
   }
 }
 
-set row_step [[[lindex [$block getRows] 0] getSite] getHeight]
 set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set tile_index [expr {$chain / $tile_chain_count}]
   set tile_chain [expr {$chain % $tile_chain_count}]
   set tile [$block findInst [lindex $tiles $tile_index]]
-  set tile_in  [$tile findITerm "scan_in\[$tile_chain\]"]
   set tile_out [$tile findITerm "scan_out\[$tile_chain\]"]
 
-  # The port reaches the tile straight in the RTL
-  set in_port [$block findBTerm "scan_in\[$chain\]"]
-  set previous [$in_port getNet]
-  $tile_in disconnect
-
-  set items {}
-  set domain ""
+  # The port drives the tile's scan_in pin straight, as the RTL wires it,
+  # and the top's share follows the latch at the end of the tile's chain
+  set items [list [list tile $tile $tile_chain]]
+  set previous [$tile_out getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_tile_${chain}_out"]
+    $tile_out connect $previous
+  }
+  set domain clk
   foreach entry [dict get $orders $chain] {
     lassign $entry flop x y port
     if {$domain eq "axi_clk" && $port ne "axi_clk"} {
@@ -287,30 +287,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set last_y $y
   }
 
-  # The latch stands just outside the tile beside its scan_in pin, so that
-  # the half cycle after it is spent on a short wire
-  set latch_clock [expr {$domain eq "" ? "clk" : $domain}]
-  lassign [center $tile_in] pin_x pin_y
-  set tile_box [$tile getBBox]
-  set step [expr {4 * $row_step}]
-  if {$pin_y - [$tile_box yMin] > [$tile_box yMax] - $pin_y} {
-    set pin_y [expr {[$tile_box yMax] + $step}]
-  } else {
-    set pin_y [expr {[$tile_box yMin] - 2 * $step}]
-  }
-  lassign [add_lockup scan_lockup_tile_$chain $previous $latch_clock [list $pin_x $pin_y]] latch previous
-  lappend items [list lockup $latch $latch_clock]
-  $tile_in connect $previous
-  lappend items [list tile $tile $tile_chain]
-
   set out_port [$block findBTerm "scan_out\[$chain\]"]
   free_output $out_port
-  set output_net [odb::dbNet_create $block "scan_out\[$chain\]"]
-  if {$output_net eq "NULL"} {
-    set output_net [odb::dbNet_create $block "scan_tile_${chain}_out"]
-  }
-  $out_port connect $output_net
-  $tile_out connect $output_net
+  $out_port connect $previous
 
   lappend chains [list $chain $items]
 }
