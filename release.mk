@@ -36,11 +36,22 @@ signoff:
 	$(MAKE) -k flat-timing check-targets
 
 # ----------------------------------------------------------------------------
-# Pictures for the documents, scaled down from the routed layouts
+# Pictures for the documents, drawn from the routed DEFs
 # ----------------------------------------------------------------------------
 
 .PHONY: doc-images
 
-doc-images: $(TILE)/cgra_tile_routed.png $(TOP)/cgra_array_routed.png
-	convert $(TOP)/cgra_array_routed.png -resize 640x doc/images/cgra_array.png
-	convert $(TILE)/cgra_tile_routed.png -resize 480x doc/images/cgra_tile.png
+PICTURE_LEFS := $(TECH_LEF) $(CELL_LEFS)
+SRAM_LEF     := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+
+# The routed views are read as they stand in build/ and are never remade
+# here, so a stale or missing DEF shows up as an error rather than a rebuild.
+doc-images:
+	@mkdir -p $(TOP)/logs $(TILE)/logs
+	klayout -zz -rd def_file=$(TOP)/final/cgra_array.def -rd png_file=doc/images/cgra_array.png -rd width=640 \
+	  -rd lef_files="$(PICTURE_LEFS) $(TILE_VIEWS)/cgra_tile.lef $(SRAM_LEF)" \
+	  -r flow/lib/doc_picture.py > $(TOP)/logs/doc_image.log 2>&1 || (tail -5 $(TOP)/logs/doc_image.log; exit 1)
+	klayout -zz -rd def_file=$(TILE_FINAL)/cgra_tile.def -rd png_file=doc/images/cgra_tile.png -rd width=480 -rd registers=1 \
+	  -rd lef_files="$(PICTURE_LEFS)" \
+	  -r flow/lib/doc_picture.py > $(TILE)/logs/doc_image.log 2>&1 || (tail -5 $(TILE)/logs/doc_image.log; exit 1)
+	@tail -qn1 $(TOP)/logs/doc_image.log $(TILE)/logs/doc_image.log
