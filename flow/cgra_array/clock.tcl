@@ -123,6 +123,48 @@ foreach inst $srams {
     [$inst getName] [$nearest getName] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
   incr bank
 }
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# SRAM clocks ahead of their inputs
+# ----------------------------------------------------------------------------
+
+# An SRAM input needs 50 ps of hold, and the registers that drive it sit
+# behind a clock gate, so clocked with them an SRAM took two or three hold
+# buffers on each of its 73 inputs. Each SRAM's buffer is moved up the tree,
+# a level at a time, until the SRAM is clocked at least 15 ps before its
+# address and data registers at the fast corner. Their paths into the SRAM
+# are short and keep ample setup slack.
+source flow/lib/clock_arrivals.tcl
+set sram_lead 30.0
+foreach inst $srams {
+  set bank_name [regsub {\.u_sram.*} [$inst getName] {}]
+  set pattern "[string map {[ \\[ ] \\]} $bank_name].u_addr_gen.ram_*/CLK"
+  lassign [arrival_spread [get_pins $pattern] clk fast] least mean most count
+  if {$count == 0} {
+    error "clock: no address or data registers found for [$inst getName]"
+  }
+  set target [expr {$mean - $sram_lead}]
+  set sram_pin [get_pins "[string map {[ \\[ ] \\]} [$inst getName]]/clk"]
+  set input [[$block findInst "sram_clock_buffer_[lsearch $srams $inst]"] findITerm A]
+  set levels 0
+  while {1} {
+    set arrival [pin_arrival $sram_pin clk fast]
+    if {$arrival <= $target || $levels >= 6} break
+    set driver NULL
+    foreach pin [[$input getNet] getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver $pin
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    $input connect [[[$driver getInst] findITerm A] getNet]
+    estimate_parasitics -placement
+    incr levels
+  }
+  puts [format "clock: %s at %.1f ps, %d levels up, its registers at %.1f ps (fast)" \
+    [$inst getName] $arrival $levels $mean]
+}
 detailed_placement
 estimate_parasitics -placement
 
@@ -147,6 +189,16 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # ----------------------------------------------------------------------------
+# Scan order by clock arrival
+# ----------------------------------------------------------------------------
+
+source flow/lib/hold_classes.tcl
+report_hold_classes $reports/clock_hold_stitched.rpt 10
+source flow/lib/scan_reorder.tcl
+estimate_parasitics -placement
+report_hold_classes $reports/clock_hold_tree.rpt 10
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
@@ -154,6 +206,7 @@ report_worst_slack -min -digits 1
 # for it go beside their pin edges
 repair_design
 repair_timing -setup -setup_margin 20
+report_hold_classes $reports/clock_hold_sized.rpt 10
 repair_timing -hold -hold_margin 10
 
 detailed_placement
@@ -173,6 +226,7 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -forma
   > $reports/clock_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/clock_electrical.rpt
 report_clock_skew -digits 1 > $reports/clock_skew.rpt
+report_hold_classes $reports/clock_hold_repaired.rpt 10
 source flow/cgra_array/clock_report.tcl
 
 write_db $build/clock.odb

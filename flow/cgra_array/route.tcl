@@ -46,6 +46,8 @@ report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
+source flow/lib/hold_classes.tcl
+report_hold_classes $reports/route_hold_repaired.rpt 10
 
 # ----------------------------------------------------------------------------
 # Detailed route

@@ -6,7 +6,8 @@
 proc register_clock_pins {clock} {
   set pins {}
   foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
-    if {[get_property [$pin instance] is_macro]} continue
+    set instance [$pin instance]
+    if {[get_property $instance is_macro] || [string match fakeram* [get_property $instance ref_name]]} continue
     lappend pins $pin
   }
   return $pins
