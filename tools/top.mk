@@ -114,6 +114,7 @@ $(TOP)/place.odb: $(TOP)/place.stamp
 $(TOP)/clock.odb: export TILE_VIEWS := $(TILE_VIEWS)
 
 $(TOP)/clock.stamp: $(TOP)/place.odb $(TOP_LAYOUT) flow/cgra_array/clock.tcl flow/cgra_array/clock_report.tcl \
+                    flow/lib/hold_classes.tcl flow/lib/scan_reorder.tcl \
                     flow/cgra_array/axi_clock.tcl flow/lib/clock_arrivals.tcl FORCE
 	$(content_stamp)
 
@@ -127,6 +128,7 @@ $(TOP)/clock.odb: $(TOP)/clock.stamp
 $(TOP)/route.odb: export TILE_VIEWS := $(TILE_VIEWS)
 
 $(TOP)/route.stamp: $(TOP)/clock.odb $(TOP_LAYOUT) flow/cgra_array/route.tcl flow/cgra_array/axi_clock.tcl \
+                    flow/lib/hold_classes.tcl \
                     flow/lib/clock_arrivals.tcl FORCE
 	$(content_stamp)
 
