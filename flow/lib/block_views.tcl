@@ -67,6 +67,12 @@ if {$stage eq "final"} {
   set basis "ESTIMATE from the $stage database with placement parasitics"
 }
 
+# A macro modelled at one corner only makes every corner's timing an estimate
+set timing_basis $basis
+if {[info exists ::env(VIEW_ESTIMATE)]} {
+  append timing_basis ", ESTIMATE: $::env(VIEW_ESTIMATE)"
+}
+
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
@@ -79,7 +85,7 @@ write_timing_model -library_name ${block_name}_${stage}_$corner $liberty
 set handle [open $liberty r]
 set text [read $handle]
 close $handle
-set label "comment : \"$block_name $corner corner, $basis\" ;"
+set label "comment : \"$block_name $corner corner, $timing_basis\" ;"
 if {![regsub {comment : "" ?;} $text $label text]} {
   regsub {(library \([^)]*\) \{\n)} $text "\\1  $label\n" text
 }
