@@ -2,25 +2,135 @@
 # release.mk : hand-off views and the whole sign-off from a clean checkout
 # ============================================================================
 
-.PHONY: handoff signoff
+.PHONY: handoff handoff-views check-lef check-scan-chains signoff
 
-HANDOFF := build/handoff
+HANDOFF      := build/handoff
+HANDOFF_TILE := $(HANDOFF)/cgra_tile
+HANDOFF_TOP  := $(HANDOFF)/cgra_array
+TILE_MODES   := func shift capture
+TOP_MODES    := func shift capture mbist
+SRAM_LEF     := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+
+FINAL_FILES := $(TILE)/final.odb $(addprefix $(TILE_FINAL)/cgra_tile,.def .v .spef) \
+               $(TOP)/final.odb $(addprefix $(TOP)/final/cgra_array,.def .v .spef)
+
+HANDOFF_TILE_FILES := $(addprefix $(HANDOFF_TILE)/cgra_tile,.gds .lef .slow.lib .typical.lib .fast.lib .v .spef \
+                        .scan_chains $(TILE_MODES:%=.%.sdc))
+HANDOFF_TOP_FILES  := $(addprefix $(HANDOFF_TOP)/cgra_array,.gds .lef .slow.lib .typical.lib .fast.lib .v .spef \
+                        .scan_chains $(TOP_MODES:%=.%.sdc))
 
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-handoff: gds-tile views-tile-final gds-top views-top
-	@mkdir -p $(HANDOFF)/cgra_tile $(HANDOFF)/cgra_array
-	cp $(TILE)/final/cgra_tile.gds $(TILE)/final/cgra_tile.v $(TILE)/final/cgra_tile.spef $(TILE)/final/cgra_tile.def \
-	   $(TILE)/views/cgra_tile.lef $(TILE)/views/cgra_tile.slow.lib $(TILE)/views/cgra_tile.fast.lib \
-	   $(TILE)/views/cgra_tile.typical.lib $(TILE)/scan_chains.txt $(HANDOFF)/cgra_tile/
-	cp constraints/cgra_tile/*.sdc $(HANDOFF)/cgra_tile/
-	cp $(TOP)/final/cgra_array.gds $(TOP)/final/cgra_array.v $(TOP)/final/cgra_array.spef $(TOP)/final/cgra_array.def \
-	   $(TOP)/views/cgra_array.lef $(TOP)/views/cgra_array.slow.lib $(TOP)/views/cgra_array.fast.lib \
-	   $(TOP)/views/cgra_array.typical.lib $(TOP)/scan_chains.txt $(HANDOFF)/cgra_array/
-	cp constraints/cgra_array/*.sdc $(HANDOFF)/cgra_array/
-	@ls $(HANDOFF)/cgra_tile $(HANDOFF)/cgra_array
+# The final databases are taken as they stand (-o), so that the hand-off
+# never runs a stage of the layout flow, whatever the files' dates.
+handoff:
+	@for file in $(FINAL_FILES); do \
+	  test -f $$file || { echo "$$file does not exist, the hand-off is built from the final databases"; exit 1; }; \
+	done
+	$(MAKE) -o $(TILE)/final.odb -o $(TOP)/final.odb handoff-views
+
+handoff-views: $(HANDOFF)/README.rst check-lef
+
+# ----------------------------------------------------------------------------
+# Copies of the layout, netlist, parasitics and views
+# ----------------------------------------------------------------------------
+
+define copy
+	@mkdir -p $(@D)
+	cp $< $@
+endef
+
+$(addprefix $(HANDOFF_TILE)/cgra_tile,.gds .v .spef): $(HANDOFF_TILE)/%: $(TILE_FINAL)/%
+	$(copy)
+
+$(addprefix $(HANDOFF_TILE)/cgra_tile,.lef .slow.lib .typical.lib .fast.lib): $(HANDOFF_TILE)/%: $(TILE_VIEWS)/%
+	$(copy)
+
+$(addprefix $(HANDOFF_TOP)/cgra_array,.gds .v .spef): $(HANDOFF_TOP)/%: $(TOP)/final/%
+	$(copy)
+
+$(addprefix $(HANDOFF_TOP)/cgra_array,.lef .slow.lib .typical.lib .fast.lib): $(HANDOFF_TOP)/%: $(TOP_VIEWS)/%
+	$(copy)
+
+# ----------------------------------------------------------------------------
+# Constraints, one plain SDC a mode
+# ----------------------------------------------------------------------------
+
+$(TILE)/handoff_sdc.stamp: flow/lib/mode_sdc.tcl flow/lib/setup.tcl flow/lib/cells.tcl $(TILE_CONSTRAINTS) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) $(TILE)/final.odb | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP)/handoff_sdc.stamp: flow/lib/mode_sdc.tcl flow/lib/setup.tcl flow/lib/cells.tcl flow/cgra_array/setup.tcl \
+                          $(TOP_CONSTRAINTS) $(TILE_VIEW_FILES) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) $(TOP)/final.odb | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(HANDOFF_TILE)/cgra_tile.%.sdc: export SDC_OUTPUT = $@
+$(HANDOFF_TILE)/cgra_tile.%.sdc: export SETUP      = flow/lib/setup.tcl
+$(HANDOFF_TILE)/cgra_tile.%.sdc: $(TILE)/handoff_sdc.stamp
+	$(call layout,flow/lib/mode_sdc.tcl,handoff_sdc_$*,$(TILE_FINAL)/cgra_tile.v,constraints/cgra_tile/$*.sdc,$(TILE))
+
+$(HANDOFF_TOP)/cgra_array.%.sdc: export SDC_OUTPUT = $@
+$(HANDOFF_TOP)/cgra_array.%.sdc: export SETUP      = flow/cgra_array/setup.tcl
+$(HANDOFF_TOP)/cgra_array.%.sdc: export TILE_VIEWS := $(TILE_VIEWS)
+$(HANDOFF_TOP)/cgra_array.%.sdc: $(TOP)/handoff_sdc.stamp
+	$(call layout,flow/lib/mode_sdc.tcl,handoff_sdc_$*,$(TOP)/final/cgra_array.v,constraints/cgra_array/$*.sdc,$(TOP))
+
+# ----------------------------------------------------------------------------
+# Scan chains traced through the final netlists
+# ----------------------------------------------------------------------------
+
+$(TILE)/handoff_scan.stamp: $(TILE_FINAL)/cgra_tile.v scripts/scan_chains.py flow/lib/cells.tcl FORCE
+	$(content_stamp)
+
+$(HANDOFF_TILE)/cgra_tile.scan_chains: $(TILE)/handoff_scan.stamp
+	python3 scripts/scan_chains.py $(TILE_FINAL)/cgra_tile.v $@ --lef $(TECH_LEF) $(CELL_LEFS)
+
+# The top's chains pass through the tile, which its own definitions describe
+$(TOP)/handoff_scan.stamp: $(TOP)/final/cgra_array.v $(HANDOFF_TILE)/cgra_tile.scan_chains $(HANDOFF_TILE)/cgra_tile.lef \
+                           scripts/scan_chains.py flow/lib/cells.tcl FORCE
+	$(content_stamp)
+
+$(HANDOFF_TOP)/cgra_array.scan_chains: $(TOP)/handoff_scan.stamp
+	python3 scripts/scan_chains.py $(TOP)/final/cgra_array.v $@ --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) \
+	  $(HANDOFF_TILE)/cgra_tile.lef --block cgra_tile=$(HANDOFF_TILE)/cgra_tile.scan_chains
+
+# ----------------------------------------------------------------------------
+# Checks of the views, each shown a bad input after the real one
+# ----------------------------------------------------------------------------
+
+REJECTS := $(CHECKS)/handoff_rejects
+
+# The second abstract has its first pin moved from its layer to the one below
+check-lef: $(HANDOFF_TILE)/cgra_tile.lef $(HANDOFF_TOP)/cgra_array.lef
+	python3 scripts/check_lef.py $(HANDOFF_TILE)/cgra_tile.lef $(TILE_FINAL)/cgra_tile.def
+	python3 scripts/check_lef.py $(HANDOFF_TOP)/cgra_array.lef $(TOP)/final/cgra_array.def
+	@mkdir -p $(REJECTS)
+	@awk '/^  PIN / && !done {pin = 1} pin && /LAYER M[2-9] ;/ {sub(/M[2-9]/, "M" substr($$2, 2) - 1); pin = 0; done = 1} 1' \
+	  $(HANDOFF_TILE)/cgra_tile.lef > $(REJECTS)/moved_pin.lef
+	$(call rejects,python3 scripts/check_lef.py $(REJECTS)/moved_pin.lef $(TILE_FINAL)/cgra_tile.def,$(REJECTS)/moved_pin.log)
+
+# Chains that start in the tile, as the top's order may have it, and a tile
+# netlist with one SI pin rewired
+check-scan-chains:
+	@mkdir -p $(REJECTS)
+	python3 scripts/scan_chains.py tests/handoff/tile_order.v $(REJECTS)/tile_order.scan_chains \
+	  --lef $(TECH_LEF) $(CELL_LEFS) tests/handoff/tile.lef --block cgra_tile=tests/handoff/tile.scan_chains
+	diff tests/handoff/tile_order.expected $(REJECTS)/tile_order.scan_chains
+	python3 tests/handoff/rewire_si.py $(TILE_FINAL)/cgra_tile.v $(REJECTS)/rewired_si.v
+	$(call rejects,python3 scripts/scan_chains.py $(REJECTS)/rewired_si.v $(REJECTS)/rewired_si.scan_chains \
+	  --lef $(TECH_LEF) $(CELL_LEFS),$(REJECTS)/rewired_si.log)
+
+# ----------------------------------------------------------------------------
+# Contents with checksums
+# ----------------------------------------------------------------------------
+
+$(HANDOFF)/README.rst: $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES) scripts/handoff_readme.py
+	python3 scripts/handoff_readme.py $@ $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES)
 
 # ----------------------------------------------------------------------------
 # Whole sign-off: every level to GDS, the command, then the own checks
@@ -30,6 +140,7 @@ handoff: gds-tile views-tile-final gds-top views-top
 signoff:
 	$(MAKE) gds-tile views-tile-final
 	signoff run signoff/cgra_tile.toml --out build/signoff/cgra_tile -j $(THREADS)
+	$(MAKE) gds-top views-top
 	$(MAKE) handoff
 	signoff run signoff/cgra_array.toml --out build/signoff/cgra_array -j $(THREADS)
 	$(MAKE) scan-tile xcheck-tile scan-top xcheck-top mbist-netlist check-top
