@@ -2,7 +2,7 @@
 # checks.mk : flat timing and target checks across levels
 # ============================================================================
 
-.PHONY: flat-timing check-targets
+.PHONY: flat-timing check-targets check-view-timing
 
 CHECKS       := build/checks
 FLAT_MODES   ?= func shift capture mbist
@@ -32,3 +32,42 @@ $(LATENCY_RUN)/Vlatency_tb: $(TOP_RTL) tb/fakeram_256x64.v tb/cells/asap7_cells.
 
 check-targets: $(LATENCY_RUN)/Vlatency_tb
 	python3 scripts/check_targets.py --latency-bench $<
+
+# ----------------------------------------------------------------------------
+# Tile timing view against flat timing, port by port
+# ----------------------------------------------------------------------------
+
+VIEW_TIMING := $(CHECKS)/view_timing
+VIEW_TIMING_INPUTS := build/cgra_tile/final/cgra_tile.v build/cgra_tile/final/cgra_tile.spef \
+                      build/cgra_array/final/cgra_array.v build/cgra_array/final/cgra_array.spef
+
+# $(call rejects,command,log) passes only when the command fails with FAIL
+define rejects
+	@mkdir -p $(dir $(2))
+	@$(1) > $(2) 2>&1; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q FAIL $(2); then echo "refused as it should be: $(2)"; \
+	else cat $(2); echo "exit status $$status on a bad input, see $(2)"; exit 1; fi
+endef
+
+$(VIEW_TIMING)/inputs.stamp: scripts/view_timing.tcl flow/lib/cells.tcl $(TOP_CONSTRAINTS) \
+                             $(TILE_VIEWS)/cgra_tile.slow.lib $(TILE_VIEWS)/cgra_tile.fast.lib FORCE
+	@mkdir -p $(@D)
+	@for file in $(VIEW_TIMING_INPUTS); do test -f $$file || { echo "$$file does not exist"; exit 1; }; done
+	@sha256sum $(filter-out FORCE,$^) $(VIEW_TIMING_INPUTS) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# One session for each model and corner, named MODEL_CORNER.tsv
+$(VIEW_TIMING)/%.tsv: export PORT_SLACKS = $@
+$(VIEW_TIMING)/%.tsv: export MODEL       = $(word 1,$(subst _, ,$(notdir $*)))
+$(VIEW_TIMING)/%.tsv: export CORNER      = $(word 2,$(subst _, ,$(notdir $*)))
+$(VIEW_TIMING)/%.tsv: $(VIEW_TIMING)/inputs.stamp
+	$(call layout,scripts/view_timing.tcl,view_timing_$(subst /,_,$*),,,$(VIEW_TIMING))
+
+# The bad input times the slow corner through the tile's fast view
+$(VIEW_TIMING)/rejects/abstract_slow.tsv: export TILE_LIB = $(TILE_VIEWS)/cgra_tile.fast.lib
+
+check-view-timing: $(addprefix $(VIEW_TIMING)/,flat_slow.tsv flat_fast.tsv abstract_slow.tsv abstract_fast.tsv) \
+                   $(VIEW_TIMING)/rejects/abstract_slow.tsv
+	python3 scripts/view_timing.py $(VIEW_TIMING) | tee $(VIEW_TIMING)/report.txt
+	cp $(VIEW_TIMING)/flat_slow.tsv $(VIEW_TIMING)/rejects/flat_slow.tsv
+	$(call rejects,python3 scripts/view_timing.py $(VIEW_TIMING)/rejects --corners slow,$(VIEW_TIMING)/rejects/report.txt)

@@ -1,0 +1,110 @@
+# ============================================================================
+# view_timing.tcl : slack at every tile port, flat or through the view
+# ============================================================================
+
+suppress_msg 1212
+source flow/lib/cells.tcl
+
+set model  $::env(MODEL)
+set corner $::env(CORNER)
+set output $::env(PORT_SLACKS)
+set sdc    constraints/cgra_array/func.sdc
+
+set tile_netlist build/cgra_tile/final/cgra_tile.v
+set tile_spef    build/cgra_tile/final/cgra_tile.spef
+set tile_lib     [expr {[info exists ::env(TILE_LIB)] ? $::env(TILE_LIB) : "build/cgra_tile/views/cgra_tile.$corner.lib"}]
+set top_netlist  build/cgra_array/final/cgra_array.v
+set top_spef     build/cgra_array/final/cgra_array.spef
+
+foreach file [list $tile_netlist $tile_spef $tile_lib $top_netlist $top_spef $sdc] {
+  if {![file exists $file]} {
+    puts "view timing: $file does not exist"
+    exit 1
+  }
+}
+
+# ----------------------------------------------------------------------------
+# One corner, the tile flat or as its timing view
+# ----------------------------------------------------------------------------
+
+foreach file [concat $libraries($corner,LVT) $libraries($corner,SLVT) $libraries($corner,RVT)] {
+  read_liberty $file
+}
+read_liberty $lib_dir/fakeram_256x64.lib
+if {$model eq "flat"} {
+  read_verilog $tile_netlist
+} else {
+  read_liberty $tile_lib
+}
+read_verilog $top_netlist
+link_design cgra_array
+
+set tiles {}
+foreach instance [get_cells -filter "ref_name == cgra_tile" *] {
+  lappend tiles [get_full_name $instance]
+}
+set tiles [lsort $tiles]
+if {[llength $tiles] != 8} {
+  puts "view timing: [llength $tiles] tile instances, expected 8"
+  exit 1
+}
+
+read_spef $top_spef
+if {$model eq "flat"} {
+  foreach tile $tiles {
+    read_spef -path $tile $tile_spef
+  }
+}
+
+set ::clock_tree_built 1
+read_sdc $sdc
+
+# ----------------------------------------------------------------------------
+# Slack through each port
+# ----------------------------------------------------------------------------
+
+# A flat tile's port has no timing vertex, so an input is judged at the leaf
+# pins inside the tile that it drives. An output is judged at the leaf pins
+# outside the tile that it drives, in both models.
+proc leaf_pins {tile port inside} {
+  set pin [sta::find_pin "$tile/$port"]
+  if {$pin eq "NULL" || $pin eq ""} { error "$tile/$port does not exist" }
+  if {[$pin is_leaf] && $inside} { return [list $pin] }
+  set net [$pin net]
+  if {$net eq "NULL" || $net eq ""} { return {} }
+  set pins {}
+  set connected [$net connected_pin_iterator]
+  while {[$connected has_next]} {
+    set load [$connected next]
+    if {![$load is_leaf] || [get_property $load direction] ne "input"} continue
+    set within [expr {[string first "$tile/" [get_full_name $load]] == 0}]
+    if {$within == $inside} { lappend pins $load }
+  }
+  $connected finish
+  return $pins
+}
+
+proc worst {pins side} {
+  set worst ""
+  foreach pin $pins {
+    set slack [get_property $pin slack_$side]
+    if {![string is double -strict $slack] || abs($slack) > 1e9} continue
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+file mkdir [file dirname $output]
+set handle [open $output w]
+puts $handle "tile\tport\tdirection\tsetup\thold"
+foreach tile $tiles {
+  foreach port_pin [get_pins $tile/*] {
+    set port [string range [get_full_name $port_pin] [string length $tile/] end]
+    set direction [get_property $port_pin direction]
+    if {$port in {clk VDD VSS}} continue
+    set pins [leaf_pins $tile $port [expr {$direction eq "input"}]]
+    puts $handle [join [list $tile $port $direction [worst $pins max] [worst $pins min]] \t]
+  }
+}
+close $handle
+puts "view timing: $model $corner, [llength $tiles] tiles, written to $output"
