@@ -135,3 +135,44 @@ keep it and the MBIST request at reset.
 The scan definitions list the cells of each chain in shift order, with the
 lockup latches, and are handed off with the final netlist. The chain lengths
 are recorded in runs/.
+
+
+7 Checks of the hand-off views
+==============================
+
+Each level has one SPEF. The ASAP7 platform has a single set of extraction
+rules with no corner in it, so the same parasitics serve the slow, typical
+and fast corners. The array's timing models at every corner take the SRAM's
+typical model, which is the only one it has, and their comments mark them as
+estimates.
+
+The abstract of each level is checked against its final layout. Every port
+must be present, with each shape on the layout's layer, within the layout's
+pin shape and on the same side, and the array's supplies, which have no pin
+in its layout, must lie on their own straps. Both abstracts pass (run R10).
+
+The tile's timing view was checked against flat timing of the array in func
+mode. At each tile port the worst slack through the view is compared with
+the worst flat slack, and the view must never promise more than 5 ps beyond
+flat timing. Table 3 gives the three worst ports for each check at SS and FF
+(run R10). Over all 2,599 timed ports the view was between 6.6 ps more
+pessimistic and 1.1 ps more optimistic than flat timing.
+
+Table 3. Tile view against flat timing on the worst ports, ps
+
+=======  ======  =====================================  =======  =======  ==========
+Corner   Check   Port                                   Flat     View     View-flat
+=======  ======  =====================================  =======  =======  ==========
+SS       setup   g_tile[1].u_tile/scan_in[0]            297.6    297.7    +0.0
+SS       setup   g_tile[7].u_tile/scan_in[0]            300.0    300.0    +0.0
+SS       setup   g_tile[2].u_tile/scan_in[0]            307.6    307.6    +0.0
+SS       hold    g_tile[7].u_tile/chain_out_last        57.5     57.7     +0.2
+SS       hold    g_tile[7].u_tile/chain_out_data[24]    77.1     77.1     +0.0
+SS       hold    g_tile[6].u_tile/cfg_rdata[0]          79.2     79.2     -0.0
+FF       setup   g_tile[7].u_tile/scan_in[0]            405.2    405.2    +0.0
+FF       setup   g_tile[1].u_tile/scan_in[0]            406.1    406.1    -0.0
+FF       setup   g_tile[6].u_tile/scan_in[1]            410.0    410.0    -0.0
+FF       hold    g_tile[7].u_tile/chain_out_last        29.5     29.9     +0.3
+FF       hold    g_tile[4].u_tile/bank_data[58]         33.7     33.7     -0.0
+FF       hold    g_tile[4].u_tile/bank_data[22]         34.5     34.5     -0.0
+=======  ======  =====================================  =======  =======  ==========

@@ -22,4 +22,5 @@ listed for information only.
    R07   both        88f2700      netlists  n/a         n/a       n/a        n/a       n/a    n/a
    R08   both, flat  88f2700      routed    +46.6       0         +7.2       0         0      n/a
    R09   cgra_array  88f2700      signoff   +161.8      0         +9.0       0         0      3,680
+   R10   both        898ae96      hand-off  n/a         n/a       n/a        n/a       n/a    n/a
    ====  ==========  ===========  ========  ==========  ========  =========  ========  =====  ===========
