@@ -42,11 +42,12 @@ def read_chains(path):
         where = f"{path}:{number}"
         if words[0] == "chain":
             chains.append({"index": int(words[1]), "scan_in": words[2], "scan_out": words[3],
-                           "length": int(words[4]), "inverted": int(words[5]), "cells": []})
+                           "length": int(words[4]), "inverted": int(words[5]), "cells": [],
+                           "ends_in_latch": False})
         elif not chains:
             sys.exit(f"{where}: cell before the first chain line")
         elif words[0] == "lockup":
-            continue
+            chains[-1]["ends_in_latch"] = True
         elif words[0] == "tile":
             add_block(chains[-1], words, where)
         elif words[0].isdigit():
@@ -54,6 +55,7 @@ def read_chains(path):
             if position != len(chains[-1]["cells"]) + 1:
                 sys.exit(f"{where}: position {position} out of order")
             chains[-1]["cells"].append({"instance": words[1], "cell": words[2], "inverted": int(words[3])})
+            chains[-1]["ends_in_latch"] = False
         else:
             sys.exit(f"{where}: line not understood")
     for chain in chains:
@@ -77,6 +79,7 @@ def add_block(chain, words, where):
     for cell in cells[0]["cells"]:
         chain["cells"].append({"instance": instance + "/" + cell["instance"], "cell": cell["cell"],
                                "inverted": cell["inverted"] ^ int(offset)})
+    chain["ends_in_latch"] = cells[0]["ends_in_latch"]
 
 
 if not Path(arguments.chains).is_file():
@@ -183,6 +186,8 @@ with open(output / "scan_chains.svh", "w") as file:
     file.write(f"localparam int LENGTH [CHAIN_COUNT] = {sv_list(chain['length'] for chain in chains)};\n")
     file.write(f"localparam bit INVERTED [CHAIN_COUNT] = "
                f"{sv_list(chain['inverted'] for chain in chains)};\n")
+    file.write(f"localparam bit ENDS_IN_LATCH [CHAIN_COUNT] = "
+               f"{sv_list(int(chain['ends_in_latch']) for chain in chains)};\n")
 
 # ----------------------------------------------------------------------------
 # Stored bit of every position over the last edges

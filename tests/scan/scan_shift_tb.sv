@@ -200,12 +200,19 @@ module scan_shift_tb;
                     first_mismatch < 0 ? 1'b0 : observed[first_mismatch][chain],
                     first_mismatch < 0 ? 1'b0 : expected[first_mismatch][chain]));
 
-    // The lockup latch holds scan_out through the rising edge
+    // A chain that ends in a lockup latch holds scan_out through the rising
+    // edge. One that ends in a flop changes it there, and the tester strobes
+    // it before the edge.
     for (int cycle = LENGTH[chain]; cycle < SHIFT_CYCLES; cycle++) begin
       if (held[cycle][chain] !== observed[cycle][chain]) changes++;
     end
-    check(changes == 0,
-          $sformatf("chain %0d: scan_out changed within 1 ns after %0d rising edges", chain, changes));
+    if (ENDS_IN_LATCH[chain]) begin
+      check(changes == 0,
+            $sformatf("chain %0d: scan_out changed within 1 ns after %0d rising edges", chain, changes));
+    end else begin
+      check(changes > 0,
+            $sformatf("chain %0d: ends in a flop, yet scan_out never changed within 1 ns after a rising edge", chain));
+    end
 
     // Stored bit of every position
     check(position_errors[chain] == 0,
@@ -234,7 +241,7 @@ module scan_shift_tb;
 
   // Each bit is driven at the falling edge (the first at time 0, ahead of
   // the first rising edge). scan_out is sampled 2 ns before the rising edge,
-  // once the lockup latch has passed the last cell, and again 1 ns after it.
+  // once the last cell or lockup latch has passed it on, and again 1 ns after it.
   initial begin
     foreach (position_errors[chain]) position_errors[chain] = 0;
     if (!file_exists("scan_stimulus.mem") || !file_exists("scan_expected.mem")) begin
