@@ -136,15 +136,11 @@ $(HANDOFF)/README.rst: $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES) scripts/handof
 # Whole sign-off: every level to GDS, the command, then the own checks
 # ----------------------------------------------------------------------------
 
-# The tile runs first, since the top's levels check reads the tile's run.
+# Both levels from synthesis to GDS, the sign-off command on each with its
+# figures recorded in runs/signoff.csv, and the project's own checks of the
+# final netlists and views. build/signoff/logs/summary.txt lists each step.
 signoff:
-	$(MAKE) gds-tile views-tile-final
-	signoff run signoff/cgra_tile.toml --out build/signoff/cgra_tile -j $(THREADS)
-	$(MAKE) gds-top views-top
-	$(MAKE) handoff
-	signoff run signoff/cgra_array.toml --out build/signoff/cgra_array -j $(THREADS)
-	$(MAKE) scan-tile xcheck-tile scan-top xcheck-top mbist-netlist check-top
-	$(MAKE) -k flat-timing check-targets
+	scripts/signoff_all.sh $(THREADS)
 
 # ----------------------------------------------------------------------------
 # Pictures for the documents, drawn from the routed DEFs
