@@ -32,3 +32,37 @@ $(LATENCY_RUN)/Vlatency_tb: $(TOP_RTL) tb/fakeram_256x64.v tb/cells/asap7_cells.
 
 check-targets: $(LATENCY_RUN)/Vlatency_tb
 	python3 scripts/check_targets.py --latency-bench $<
+
+# ----------------------------------------------------------------------------
+# Timing exceptions and the endpoints they cover
+# ----------------------------------------------------------------------------
+
+.PHONY: exception-table
+
+EXCEPTIONS       := $(CHECKS)/exceptions
+EXCEPTION_LEVELS := cgra_tile cgra_array
+
+# $(call count_exceptions,level,mode,out,extra environment)
+define count_exceptions
+$(4) LEVEL=$(1) MODE=$(2) OUT=$(3).tsv sta -no_splash -threads $(THREADS) -exit scripts/exception_counts.tcl > $(3).log 2>&1
+endef
+
+# RUN names the run that built the final netlists, and goes into the table.
+# The counter must first reject an exception that matches no path.
+exception-table:
+	@test -n "$(RUN)" || { echo "exception-table: name the run of the final netlists, as in RUN=R09"; exit 1; }
+	@rm -rf $(EXCEPTIONS) && mkdir -p $(EXCEPTIONS)
+	@$(call count_exceptions,cgra_array,func,$(EXCEPTIONS)/unmatched,SDC=tests/cases/exception_unmatched.sdc); \
+	  test $$? -eq 1 && grep -q "matches no endpoint" $(EXCEPTIONS)/unmatched.log \
+	  || { echo "exception counts accepted tests/cases/exception_unmatched.sdc"; exit 1; }
+	@for level in $(EXCEPTION_LEVELS); do \
+	  for sdc in constraints/$$level/*.sdc; do \
+	    mode=$$(basename $$sdc .sdc); [ $$mode = $$level ] && continue; \
+	    $(call count_exceptions,$$level,$$mode,$(EXCEPTIONS)/$${level}_$$mode); \
+	    tail -1 $(EXCEPTIONS)/$${level}_$$mode.log | grep -qx PASS \
+	      || { grep "^exception counts" $(EXCEPTIONS)/$${level}_$$mode.log; echo "see $(EXCEPTIONS)/$${level}_$$mode.log"; exit 1; }; \
+	    echo "$$level $$mode counted"; \
+	  done; \
+	done
+	python3 scripts/exception_table.py --counts $(EXCEPTIONS) --run $(RUN) \
+	  --exceptions doc/generated/exceptions.inc --cases doc/generated/case_analysis.inc
