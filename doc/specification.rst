@@ -713,16 +713,19 @@ ordered by placement. Table 19 gives the chains.
 
 Table 19. Scan chains
 
-==========  ======  ===============================================================
+==========  ======  ======================================================================
 Level       Chains  Structure
-==========  ======  ===============================================================
+==========  ======  ======================================================================
 cgra_tile   2       each ends in a lockup latch before scan_out[i]
-cgra_array  16      chain 2t+i holds a share of the top's flops, then chain i of tile t
-==========  ======  ===============================================================
+cgra_array  16      chain c runs through chain c mod 2 of tile c/2 (rounded down), then a
+                    share of the top's flops, the last of which drives scan_out[c]
+==========  ======  ======================================================================
 
-Lockup latches also sit on the top's side of each tile's scan_in, and wherever a
-chain enters or leaves axi_clk flops. The 16 top chains are balanced within 2%
-in length. The clock gates take scan_en as their test enable.
+scan_in[c] drives the tile's scan_in pin directly, and the tile's own lockup
+latch ends its part of the chain. Where a top chain holds axi_clk flops, which
+chains 0 and 1 do, they come first, and a lockup latch on axi_clk follows the
+last of them. The 16 top chains are balanced within 2% in length. The clock
+gates take scan_en as their test enable.
 
 10.2 Memory BIST
 ----------------
@@ -734,10 +737,10 @@ one operation per cycle, with all-zero and all-one words::
 
 This is 10 operations per address, 2,560 in all. A run is started and read
 through the TAP, and it starts only when the array is idle and the request has
-been seen low since the last core reset or run. On an idle array, done is set
-2,567 clk cycles after the request enters the clk synchronizer, because the run
-stays active for 4 cycles after the last operation while the last reads are
-compared. While it runs, load_ready is low and no job starts. The BIST write
+been seen low since the last core reset or run. On an idle array, the run
+starts at the second clk edge after the edge at which the request enters the clk
+synchronizer, and done is set at the 2,565th edge after it. The run stays
+active for 3 cycles after its last operation, while the last read is compared. While it runs, load_ready is low and no job starts. The BIST write
 data comes from one flop that fans out to all eight SRAMs and is buffered in
 the layout. The access sequence is given in the integration notes.
 
