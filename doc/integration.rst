@@ -26,58 +26,78 @@ View                cgra_tile   cgra_array  Notes
 ==================  ==========  ==========  ===========================================
 GDS                 yes         yes         the array's GDS includes the tile and SRAM layouts
 LEF                 yes         yes         abstract with pins and blockages
-Liberty             yes         yes         SS and FF timing models
+Liberty             yes         yes         timing models at SS, FF and typical
 Netlist             yes         yes         final routed netlist, scan stitched
-SPEF                yes         yes         parasitics at SS and FF
+SPEF                yes         yes         parasitics, one extraction for every corner
 SDC                 yes         yes         one file per mode
 Scan definitions    yes         yes         cells of each chain in shift order
 ==================  ==========  ==========  ===========================================
 
-Figures in the Liberty views rest on the SRAM's abstract model and are
-estimates.
+The scan definitions are traced from the final netlist of each level. Figures
+in the Liberty views rest on the SRAM's abstract model and are estimates.
 
 
-2 Placement
-===========
-
-The array may be placed as delivered or flipped about the x axis, which keeps
-its ports on the west edge. Its M8 and M9 straps are built for VDD and VSS bumps
-that alternate on the pitch given in the specification, so the processor's bump
-pattern must land on them.
-
-Inside the array, the tile is placed in two rows. The lower row is flipped about
-the x axis (FS) and the upper row is mirrored (FN), so that each tile's south
-edge faces the central row of SRAMs. The tile has an even number of rows, so a
-flipped copy keeps its rails in line with the grid.
-
-
-3 Clocks
+2 Clocks
 ========
 
 clk and axi_clk come from the processor, with axi_clk divided from clk by 2 so
 that its rising edges coincide with every other rising edge of clk. The AXI
-ports must be launched and captured by axi_clk at the processor side. The skew
-between the clk and axi_clk ports must stay within 30 ps in either direction at
-every corner, because the crossings between the two clocks are timed paths. The
-array's constraints add this skew as uncertainty between the clocks, and the
-array builds its axi_clk tree to the latency of clk at its control block.
+ports must be launched and captured by axi_clk at the processor side. The
+crossings between the two clocks inside the array are timed paths with no
+synchronizers, so the skew between the clk and axi_clk ports must stay within
+30 ps in either direction at every corner. The array builds its axi_clk tree to
+the latency of clk at its control block. Table 2 gives the uncertainty that the
+constraints apply, in which the 30 ps of port skew are added between the two
+clocks.
 
-jtag_tck is asynchronous to both and needs no relation to them. The insertion
-delay of each clock inside the array is given in its Liberty view.
+Table 2. Clock uncertainty
+
+==============================  ==========  ==========
+Paths                           Setup (ps)  Hold (ps)
+==============================  ==========  ==========
+within one clock                30          8
+between clk and axi_clk         60          38
+==============================  ==========  ==========
+
+jtag_tck runs at up to 50 MHz (20 ns) and is asynchronous to both. In shift
+mode clk and axi_clk are driven from one tester source at 10 ns, in phase. The
+insertion delay of each clock inside the array is given in its Liberty views.
 
 
-4 Resets and tie-offs
+3 Resets and tie-offs
 =====================
 
 rst_n and axi_rst_n may be asserted and released at any time, because each is
 synchronized inside its own domain. Both resets are synchronous inside, so their
 clocks must run while they are asserted, and each must stay low for at least 3
 cycles of its clock. jtag_trst_n resets the TAP asynchronously and needs no
-clock. The three resets may be released in any order.
+clock. The three resets may be released in any order. In test mode both
+synchronizers are bypassed, and the tester drives the synchronous resets
+directly.
 
-Table 2 gives the connections for ports that a chip does not use.
+A reset of one domain leaves the other domains running. Table 3 gives the
+effect of each reset alone, and section 8.4 (Resets) of the interface document gives the
+outcome of each access that meets a reset.
 
-Table 2. Tie-offs
+Table 3. A reset of one domain alone
+
+=============  ==========================================================================
+Reset          Effect
+=============  ==========================================================================
+rst_n          Clears the register map, the queue, the running job, the result buffer, the
+               MBIST state and every tile, while the SRAM contents stay. The AXI port
+               accepts no new address or data until the core and all tiles have left reset,
+               and answers an access already accepted with SLVERR.
+axi_rst_n      Abandons the AXI transaction in flight without a response and clears irq.
+               Registers, queued and running jobs, loads and results continue. The
+               processor's side of the AXI port must therefore be reset with axi_rst_n.
+jtag_trst_n    Puts the TAP in Test-Logic-Reset with IDCODE selected and drops the MBIST
+               request, which aborts a running MBIST. Nothing in clk or axi_clk changes.
+=============  ==========================================================================
+
+Table 4 gives the connections for ports that a chip does not use.
+
+Table 4. Tie-offs
 
 =======================  ==================================================================
 Port                     Connection when unused
@@ -95,43 +115,305 @@ irq                      may be left open when software polls STATUS
 =======================  ==================================================================
 
 
-5 TAP and MBIST access
-======================
+4 Port timing
+=============
 
-The TAP has its own 4-bit instruction register and IDCODE, so in a chip with
-four arrays each array's TAP is chained or selected like any other 1149.1
-device. The manufacturer field of the IDCODE must be set at integration. An
-MBIST run takes these steps:
+Port budgets are the time that the processor takes outside the array, as input
+and output delays in the array's constraints. They count from the clock edge at
+the array's registers, because the constraints refer each delay to a register
+near the mean arrival of the array's clock tree. The processor therefore meets
+them against its own clock balanced to the insertion delay in the Liberty views.
+Every minimum delay is 0, so an input must hold until the clock edge at the
+registers and an output may change at it. Table 5 gives the maximum delays by
+mode. The ports are driven by a BUFx2 cell and loaded with 10 fF in every mode.
 
-1. Reset the TAP (TMS high for five cycles, or jtag_trst_n).
-2. Load MBIST_CONTROL and shift in 1. Update-DR raises the request.
-3. Wait for the run. It starts when the array is idle and then lasts about 143
-   jtag_tck cycles at 20 ns (specification, section 10.2).
-4. Load MBIST_STATUS and shift out 10 bits until done is 1 and busy is 0. The
-   fail bits then name each SRAM with a mismatch. done keeps its value from the
-   previous run until the new run starts, so the status is trusted only after
-   busy has been read as 1 or the run time has passed.
-5. Load MBIST_CONTROL and shift in 0, which arms the next run.
+Table 5. Port budgets outside the array, maximum delay in ps
 
-A run overwrites every bank. Software can see this in STATUS and IRQ_STATUS,
-and must reload the banks before the next job. A run that is requested while
-jobs are queued waits until the queue has drained, and a falling request or a
-TAP reset aborts it.
+==============================================  ========  ======  ======  =======  ======
+Ports                                           Clock     func    shift   capture  mbist
+==============================================  ========  ======  ======  =======  ======
+load_valid, load_data (in), load_ready          clk       500     500     500      500
+result_ready (in), result_valid, result_data    clk       450     450     450      450
+AXI4-Lite inputs and outputs, irq               axi_clk   1,000   1,000   1,000    1,000
+jtag_tms, jtag_tdi (in), jtag_tdo               jtag_tck  8,000   8,000   8,000    8,000
+scan_in (in), scan_out                          clk       500     4,000   500      500
+==============================================  ========  ======  ======  =======  ======
+
+The period of clk is 1,111 ps and that of axi_clk 2,222 ps in func, capture and
+mbist, and both are 10 ns in shift, so the budgets of shift leave far more time
+inside. jtag_tdo changes on the falling edge of jtag_tck. rst_n and axi_rst_n
+must reach the array within one clk period (10 ns in shift), and jtag_trst_n
+within one jtag_tck period, with no hold requirement. test_mode and scan_en are
+static in every mode.
 
 
-6 Scan
+5 Power
+=======
+
+The array has one supply, VDD and VSS, and no power domains. Its supply
+enters through bumps that land on its M9 straps, which feed the grid below
+them. VDD and VSS bumps alternate in both directions on a 50 um pitch, with pads 16 um wide. The
+R09 die of 357.48 by 213.84 um carries 7 by 4 bumps, the first a VDD bump at
+(28.74, 31.92) um from the lower left corner, and the processor's bump pattern
+must land on them. Table 6 gives the grid.
+
+Table 6. Power grid of the array
+
+======  ==========  ============  ==========  =================================================
+Layer   Direction   Width (um)    Pitch (um)  Use
+======  ==========  ============  ==========  =================================================
+M9      vertical    1.400         5.0         bump landing, a VDD and a VSS strap 1.25 um to
+                                              either side of each bump line
+M8      horizontal  1.400         5.0         crosses the tiles' M7 supply pins
+M7      vertical    0.544         10.8        core grid
+M6      horizontal  0.288         5.4         core grid
+M5      vertical    0.120         5.4         core grid, and at 2.7 um over each SRAM to its
+                                              M4 rails
+M1, M2  horizontal  0.018         row pitch   cell rails
+======  ==========  ============  ==========  =================================================
+
+Static IR drop must stay under 3% per rail at 1.25 times the workload's power,
+which is 2.4% at the workload's power. The drops of the two levels add, so the
+budget is shared as in Table 7.
+
+Table 7. IR drop budget at the workload's power
+
+==============  ==========  ==============  ======
+Level           Budget      Measured        Run
+==============  ==========  ==============  ======
+cgra_tile       0.5%        0.29%           R04
+cgra_array      1.8%        1.31%           R09
+reserve         0.1%
+both, at 1.25x  3%          2.00%           R04, R09
+==============  ==========  ==============  ======
+
+The workload draws 117.3 mW (R09), of which the eight tiles and eight SRAMs
+take 109.4 mW. Each SRAM counts as 3 mW, an estimate, since the abstract model
+carries no power figures.
+
+
+6 Placement
+===========
+
+6.1 The array
+-------------
+
+The array may be placed as delivered or flipped about the x axis, which keeps
+its ports on the west edge. A flip also flips the bump pattern, which with an
+even number of bump rows swaps VDD and VSS at each bump position, so the
+processor's bump assignment must be flipped with it. Signals use
+M1 to M7 inside the array, and M8 and M9 carry only the supply.
+
+6.2 Tiles in a derivative
+-------------------------
+
+A derivative that places the tile again must keep the rules of Table 8, on
+which the tile's port budgets rest. The tile is 75.06 um square with an even
+number of rows.
+
+Table 8. Tile placement rules
+
+=====================  ===========================================================================
+Item                   Rule
+=====================  ===========================================================================
+Orientation            lower row flipped about x (FS), upper row mirrored (FN), so that every
+                       south edge faces the central row of SRAMs and spine
+Chain direction        west to east in the lower row, east to west in the upper row
+Channels               10.044 um between tiles of a row (186 sites), 12 um at most, with no cells
+Corridor               the hop from the east end of the lower row to the upper row runs through
+                       the east end of the central row, about 75 um with repeaters, so that
+                       row is not blocked
+Link budget            60 ps for a channel, 150 ps for the corridor
+Clock pins             within 20 ps of each other between neighbouring tiles
+Pin grid               the tile's origin on the M4 track grid (0.048 um), and on a row boundary
+Halo                   rows stop half a channel from each tile, and one row is left out above and
+                       below each macro
+Supply                 M8 straps of the top cross the tile's M7 straps, which are its supply pins
+SRAMs                  the bank of tile t in the column of tile t, its pin edge toward that tile's
+                       address generator
+=====================  ===========================================================================
+
+In the delivered array the column pitch is 85.104 um, a tile and a channel.
+A strip of 19.98 um on the west side holds the ports and the control block,
+and the central row is 61.44 um high.
+
+
+7 Test
 ======
 
-The array has 16 scan chains on scan_in[15:0] and scan_out[15:0]. Chain 2t+i
-passes through a share of the top's flops and then through chain i of tile t,
-and every chain ends at the array's port. Lockup latches sit at each tile's
-scan input, at the end of each tile chain, and where a chain enters or leaves
-axi_clk flops, so the chains shift correctly with both clocks driven from their
-ports. During shift and capture, test_mode is 1, clk and axi_clk are driven at
-the shift period from their ports, and scan_en selects shift (1) or capture (0).
-The TAP is not scanned, so jtag_trst_n should be held low during scan tests to
-keep it and the MBIST request at reset.
+7.1 Scan shift and capture
+--------------------------
 
-The scan definitions list the cells of each chain in shift order, with the
-lockup latches, and are handed off with the final netlist. The chain lengths
-are recorded in runs/.
+Scan testing holds test_mode at 1 throughout. scan_en selects shift (1) or
+capture (0). clk and axi_clk pulse together in both, from one tester source,
+and jtag_tck stays at 0 with jtag_trst_n held low, because the TAP is not
+scanned and its reset keeps the MBIST request at 0. Table 9 gives the
+protocol.
+
+Table 9. Scan protocol
+
+================  ==================================  ===========================================
+Signal            Shift                               Capture
+================  ==================================  ===========================================
+test_mode         1                                   1
+scan_en           1                                   0
+clk               pulses at 10 ns (100 MHz)           one pulse
+axi_clk           pulses with clk, same source        one pulse, rising with the clk pulse
+jtag_tck          0                                   0
+jtag_trst_n       0                                   0
+rst_n, axi_rst_n  held, usually at 1                  held, or driven by the pattern
+scan_in           valid 4 ns after each rising edge   held
+scan_out          strobed from 6 ns after each        not strobed
+                  rising edge to the next edge
+================  ==================================  ===========================================
+
+scan_en is held constant in every mode's constraints, so its transitions are
+not timed. It is changed with the clocks stopped, at least one shift period
+before the next rising edge. The capture mode is timed at the functional
+clocks, 1.111 ns for clk and 2.222 ns for axi_clk. A pattern shifts in as
+many cycles as the longest chain has flops. The first bit out of a chain,
+that of its last flop, appears at scan_out before the first shift edge.
+
+7.2 Scan chains
+---------------
+
+The array has 16 chains on scan_in[15:0] and scan_out[15:0]. Port scan_in[c]
+drives pin scan_in[c mod 2] of tile c/2 (rounded down) directly, and the tile's
+chain ends in the tile's own lockup latch. The chain then passes the top's
+axi_clk flops, where it has any (chains 0 and 1), and a lockup latch on axi_clk
+after the last of them. It ends with a share of the top's clk flops, the last
+of which drives scan_out[c]. The shares balance the 16 chains within 2% in
+length. The scan definitions of each level, which come with the hand-off views,
+list every chain's ports, length and cells in shift order, with the lockup
+latches.
+
+7.3 TAP
+-------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, shifted LSB
+first. Capture-IR loads 0001, and Test-Logic-Reset selects IDCODE. Table 10
+gives the instructions.
+
+Table 10. TAP instructions
+
+======  ==============  =======  ===========================================================
+Code    Instruction     DR bits  Data register
+======  ==============  =======  ===========================================================
+0001    IDCODE          32       0x0C6A0001, manufacturer field 0 until set at integration
+1000    MBIST_CONTROL   1        Capture-DR loads the request level, Update-DR sets it
+1001    MBIST_STATUS    10       done, busy and the eight fail flags (Table 12)
+others  BYPASS          1        captures 0
+======  ==============  =======  ===========================================================
+
+The TAP has its own instruction register and IDCODE, so in a chip with four
+arrays each array's TAP is chained or selected like any other 1149.1 device.
+
+7.4 Starting MBIST
+------------------
+
+MBIST runs in func conditions: test_mode and scan_en at 0, clk at up to
+900 MHz, axi_clk at half of it, and rst_n and axi_rst_n released for at least
+32 clk cycles, as in the netlist MBIST bench. A run waits until no job or bank
+load is queued or running. Table 11 gives the jtag_tck
+cycles that start March C- on all eight SRAMs from Test-Logic-Reset, which
+jtag_trst_n or five cycles with TMS at 1 reach. TMS and TDI are set before
+each rising edge, and the state is the one after that edge.
+
+Table 11. TAP sequence to start MBIST
+
+=====  ===  ===  ==================  ========================================================
+Cycle  TMS  TDI  State               Action at the edge
+=====  ===  ===  ==================  ========================================================
+1      0    0    Run-Test/Idle
+2      1    0    Select-DR-Scan
+3      1    0    Select-IR-Scan
+4      0    0    Capture-IR
+5      0    0    Shift-IR            instruction register loads 0001
+6      0    0    Shift-IR            bit 0 of 1000 shifts in, jtag_tdo showed 1
+7      0    0    Shift-IR            bit 1
+8      0    0    Shift-IR            bit 2
+9      1    1    Exit1-IR            bit 3
+10     1    0    Update-IR
+11     0    0    Run-Test/Idle       MBIST_CONTROL selected
+12     1    0    Select-DR-Scan
+13     0    0    Capture-DR
+14     0    0    Shift-DR            captures the request level, 0
+15     1    1    Exit1-DR            the request bit, 1, shifts in
+16     1    0    Update-DR
+17     0    0    Run-Test/Idle       the request rises
+=====  ===  ===  ==================  ========================================================
+
+The request crosses into clk through a two-flop synchronizer. The run starts
+at the second clk edge after the edge at which the first stage samples the
+request, performs 2,560 operations and sets done at the 2,565th edge after
+that first edge, which is 2.85 us at 900 MHz. The MBIST_STATUS synchronizers
+take two more jtag_tck edges. With clk at 900 MHz and jtag_tck at 20 ns, the
+tester stays in Run-Test/Idle for at least 145 jtag_tck cycles after cycle 17
+before it reads the status, or polls the status until done is 1.
+
+7.5 Reading the result
+----------------------
+
+To read the result, the tester loads MBIST_STATUS (TDI 1, 0, 0, 1 in Shift-IR)
+and scans 10 bits through Shift-DR. jtag_tdo gives bit 0 before the first
+rising edge in Shift-DR and the next bit before each edge that follows, and the
+bits shifted in are ignored. Table 12 gives the bits.
+
+Table 12. MBIST_STATUS
+
+=======  =====  ======================================  =============  =============
+Bit      Name   Meaning                                 SRAM passing   SRAM failing
+=======  =====  ======================================  =============  =============
+0        done   the last run completed                  1              1
+1        busy   a run is in progress                    0              0
+2 + t    fail   a read of SRAM t mismatched             0              1
+=======  =====  ======================================  =============  =============
+
+A run in which every SRAM passes reads 1 followed by nine 0s on jtag_tdo. A
+failing SRAM t sets the bit that comes out in place 3 + t. done and the fail
+flags keep their values from the last completed run until the next start or a
+core reset. A run that aborts, because the request falls or the TAP is reset,
+leaves done, busy and every fail flag at 0. After reading, the tester loads
+MBIST_CONTROL and shifts in 0, which arms the next run, since a run starts only
+after the request has been seen at 0.
+
+7.6 Bank contents
+-----------------
+
+A run writes every word of every bank. A completed run leaves every word at 0,
+and an aborted run leaves the banks undefined. STATUS.overwritten and
+IRQ_STATUS.BIST are set at the start of a run, so software knows that it must
+reload the banks before the next job.
+
+
+8 Open items and estimates
+==========================
+
+Table 13 lists what is not signed off or rests on an estimate.
+
+Table 13. Open items and estimates
+
+===============================  ==========================================================================
+Item                             State
+===============================  ==========================================================================
+Top-level sign-off               Not signed off. Equivalence and the RTL check stop at the tile scan_in pins
+                                 that the scan stitch rewires and at its lockup latches, which the sign-off
+                                 cannot exclude (R09). The chain trace and the scan shift simulation stand
+                                 in for them. The chain order of section 7.2 drives the tile scan_in pins
+                                 straight from the ports, and both checks must be run again on the rebuilt
+                                 top.
+Two configuration bits           u_registers.cfg_read_addr[6] and [7] stay undecided by the RTL check. Both
+                                 are loaded only with 0, and the bench on the final netlist stands in (R09).
+SRAM model                       The SRAM is the kit's abstract model. Its timing has a typical view only,
+                                 which every corner reads with twice the derate, so every SRAM path is an
+                                 estimate.
+SRAM power                       3 mW for each SRAM, an estimate, in the power and IR drop figures.
+IDCODE                           The manufacturer field is 0 and must be set at integration.
+Top views                        The top's rebuilt timing views and the hand-off folder were not read by
+                                 any check in R09.
+Flat timing                      Met in every mode at SS and FF (R08), but not seen to fail on a bad
+                                 constraint or a negative slack.
+Antenna                          Not checked, because the kit has no antenna rules.
+Scan chain order                 The order of section 7.2 replaces that of R06 to R09, and its chains
+                                 must be simulated again on the rebuilt top.
+===============================  ==========================================================================
