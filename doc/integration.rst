@@ -76,8 +76,8 @@ synchronizers are bypassed, and the tester drives the synchronous resets
 directly.
 
 A reset of one domain leaves the other domains running. Table 3 gives the
-effect of each reset alone, and section 8.4 (Resets) of the interface document gives the
-outcome of each access that meets a reset.
+effect of each reset alone, and section 8.4 (Resets) of the interface document
+gives the outcome of each access that meets a reset.
 
 Table 3. A reset of one domain alone
 
