@@ -23,4 +23,5 @@ listed for information only.
    R08   both, flat  88f2700      routed    +46.6       0         +7.2       0         0      n/a
    R09   cgra_array  88f2700      signoff   +161.8      0         +9.0       0         0      3,680
    R10   both        898ae96      hand-off  n/a         n/a       n/a        n/a       n/a    n/a
+   R12   cgra_array  f2a9ca7      routed    +153.5      0         +9.2       0         0      3,350
    ====  ==========  ===========  ========  ==========  ========  =========  ========  =====  ===========
