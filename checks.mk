@@ -12,14 +12,19 @@ LATENCY_RUN  := $(CHECKS)/latency
 # Flat timing, one session a mode with both corners
 # ----------------------------------------------------------------------------
 
-# Each mode runs to the end, so that one report holds every mode's table
-flat-timing:
-	@mkdir -p $(CHECKS)
+# One session a mode, so that make -j runs the modes side by side. A mode's
+# log is written whatever its verdict, and the summary reads every log.
+FLAT_LOGS := $(FLAT_MODES:%=$(CHECKS)/flat_%.log)
+
+flat-timing: $(FLAT_LOGS)
 	@status=0; for mode in $(FLAT_MODES); do \
-	  MODE=$$mode sta -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $(CHECKS)/flat_$$mode.log 2>&1; \
 	  sed -n '/^Flat timing/,$$p' $(CHECKS)/flat_$$mode.log | grep -v '^Warning'; \
 	  tail -1 $(CHECKS)/flat_$$mode.log | grep -qx PASS || { echo "flat timing $$mode: see $(CHECKS)/flat_$$mode.log"; status=1; }; \
 	done; exit $$status
+
+$(CHECKS)/flat_%.log: FORCE
+	@mkdir -p $(CHECKS)
+	-@MODE=$* sta -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $@ 2>&1
 
 # ----------------------------------------------------------------------------
 # Targets that sign-off does not measure

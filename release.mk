@@ -142,6 +142,20 @@ $(HANDOFF)/README.rst: $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES) scripts/handof
 signoff:
 	scripts/signoff_all.sh $(THREADS)
 
+# The release bars on both levels, side by side, after make signoff. Each
+# run writes to a folder of its own, so the whole run's reports stay.
+.PHONY: release
+
+release:
+	@mkdir -p build/signoff/logs
+	signoff run signoff/cgra_tile.toml --release --out build/signoff/cgra_tile.release -j $(THREADS) \
+	  > build/signoff/logs/release-tile.log 2>&1 & tile=$$!; \
+	signoff run signoff/cgra_array.toml --release --out build/signoff/cgra_array.release -j $(THREADS) \
+	  > build/signoff/logs/release-top.log 2>&1; top=$$?; \
+	wait $$tile; tile=$$?; \
+	tail -n 1 build/signoff/logs/release-tile.log build/signoff/logs/release-top.log; \
+	test $$tile -eq 0 -a $$top -eq 0
+
 # ----------------------------------------------------------------------------
 # Pictures for the documents, drawn from the routed DEFs
 # ----------------------------------------------------------------------------
