@@ -72,3 +72,25 @@ define equivalence
 	@grep -h Verdict $(6)/logs/equiv.log
 	@cat $(6)/logs/equiv.time
 endef
+
+# ----------------------------------------------------------------------------
+# Mutants against the RTL
+# ----------------------------------------------------------------------------
+
+# The RTL is the reference and the mutated copy is synthesized, since the
+# checker takes only a netlist as its second design. Exit 0 is a proof and
+# exit 1 a difference; any other end is neither.
+# $(call mutant_equivalence,top,rtl files,mutated files,constants,build folder,expected verdict)
+define mutant_equivalence
+	@rm -rf $(5) && mkdir -p $(5)/inputs
+	@$(SYNTHESIS_TOOL) ref --top $(1) $(addprefix --lib ,$(CELL_LIBRARIES)) -o $(5)/inputs/golden.v $(2) \
+	  > $(5)/reference.log 2>&1 || (tail -30 $(5)/reference.log; exit 1)
+	@$(SYNTHESIS_TOOL) --top $(1) $(addprefix --lib ,$(CELL_LIBRARIES)) --same-polarity --threads $(THREADS) \
+	  -o $(5)/inputs/mutant.v $(3) > $(5)/synth.log 2>&1 || (tail -30 $(5)/synth.log; exit 1)
+	@sed -e 's|@TOP@|$(1)|' -e 's|@LIBRARIES@|$(call yaml_list,$(CELL_LIBRARIES))|' -e 's|@CONSTANTS@|$(4)|' \
+	  -e 's|@WALL@|$(EQUIVALENCE_WALL)|' -e 's|@THREADS@|$(THREADS)|' tools/mutant.yaml > $(5)/inputs/job.yaml
+	@status=$$(cd "$$(realpath $(5))" && { $(EQUIVALENCE_TOOL) --config inputs/job.yaml > equiv.log 2>&1; echo $$?; }); \
+	case "$$status" in 0) verdict=equivalent;; 1) verdict=different;; *) verdict=undecided;; esac; \
+	grep -h Verdict $(5)/equiv.log | cut -c1-160; \
+	echo "$(notdir $(5)): $$verdict, $(6) expected"; test $$verdict = $(6)
+endef
