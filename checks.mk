@@ -2,7 +2,7 @@
 # checks.mk : flat timing and target checks across levels
 # ============================================================================
 
-.PHONY: flat-timing flat-timing-negative check-targets
+.PHONY: flat-timing flat-timing-negative mutant-proofs mutant-proofs-negative check-targets
 
 CHECKS       := build/checks
 FLAT_MODES   ?= func shift capture mbist
@@ -37,6 +37,44 @@ flat-timing-negative:
 	tail -1 $$log | grep -qx FAIL || { echo "flat timing did not fail, see $$log"; status=1; }; \
 	if grep -Eq 'does not exist|^FAIL  constraint' $$log; then echo "flat timing failed on its inputs, see $$log"; status=1; fi; \
 	test $$status = 0 && echo "flat timing rejected $(FLAT_NEGATIVE_SDC)"; exit $$status
+
+# ----------------------------------------------------------------------------
+# Mutants that change no output where the design reads it
+# ----------------------------------------------------------------------------
+
+MUTANTS     := $(CHECKS)/mutants
+PROOF_WALL  ?= 900
+FP_ADD_RTL  := rtl/cgra_fp_classify.sv rtl/cgra_fp_round.sv rtl/cgra_fp_add.sv
+MERGE_RTL   := rtl/cgra_fp_classify.sv rtl/cgra_fp_normalize.sv rtl/cgra_fp_round.sv rtl/cgra_fp_add.sv
+SPINE_RTL   := tb/cells/asap7_cells.v rtl/cgra_pkg.sv rtl/cgra_clock_gate.sv rtl/cgra_delay.sv
+
+# The equivalence checker gave no answer on the spine and adder mutants
+# (Tools, section 3), so Yosys builds a miter from zeros and ABC proves it.
+# Only a proof counts as equivalent. A time-out or an undecided end is
+# neither verdict.
+# $(call prove_mutant,name,top,golden files,mutant files,expected verdict)
+define prove_mutant
+	@rm -rf $(MUTANTS)/$(1) && mkdir -p $(MUTANTS)/$(1)
+	@PROOF_TOP=$(2) PROOF_FOLDER=$(MUTANTS)/$(1) GOLDEN_FILES="$(3)" MUTANT_FILES="$(4)" \
+	  yosys -q -c scripts/mutant_miter.tcl > $(MUTANTS)/$(1)/miter.log 2>&1 \
+	  || { grep -v '^Warning' $(MUTANTS)/$(1)/miter.log | tail -20; echo "$(1): no miter"; exit 1; }
+	@cd $(MUTANTS)/$(1) && timeout $(PROOF_WALL) yosys-abc -c 'read_aiger miter.aig; strash; dprove' > proof.log 2>&1; \
+	if grep -q '^Networks are equivalent' proof.log; then verdict=equivalent; \
+	elif grep -qi '^Networks are not equivalent' proof.log; then verdict=different; \
+	else verdict=undecided; fi; \
+	echo "$(1): $$verdict, $(5) expected"; test $$verdict = $(5)
+endef
+
+mutant-proofs:
+	$(call prove_mutant,centre_valid,spine_bcast_seen,$(SPINE_RTL) rtl/cgra_spine.sv tests/mutants/spine_bcast_seen.sv,$(SPINE_RTL) tests/mutants/spine_centre_valid.sv tests/mutants/spine_bcast_seen.sv,equivalent)
+	$(call prove_mutant,normalize_index1,cgra_fp_add,rtl/cgra_fp_normalize.sv $(FP_ADD_RTL),tests/mutants/normalize_index1.sv $(FP_ADD_RTL),equivalent)
+	$(call mutant_equivalence,cgra_merge,$(MERGE_RTL) rtl/cgra_merge.sv,$(MERGE_RTL) tests/mutants/merge_quiet.sv,{chain_head: 1},$(MUTANTS)/merge_quiet,equivalent)
+
+# The same proofs must find a mutant that the adder shows, and the merge's
+# mutant wherever chain_head is not tied high
+mutant-proofs-negative:
+	$(call prove_mutant,normalize_index2,cgra_fp_add,rtl/cgra_fp_normalize.sv $(FP_ADD_RTL),tests/mutants/normalize_index2.sv $(FP_ADD_RTL),different)
+	$(call mutant_equivalence,cgra_merge,$(MERGE_RTL) rtl/cgra_merge.sv,$(MERGE_RTL) tests/mutants/merge_quiet.sv,{},$(MUTANTS)/merge_quiet_free,different)
 
 # ----------------------------------------------------------------------------
 # Targets that sign-off does not measure
