@@ -11,6 +11,7 @@ through it, and every fault that could be shown with a failing case was fixed
 in the specification. Rows DR-1 to DR-19 come from the review of the first
 architecture, and rows SR-1 to SR-5 from the review of the changes that
 followed it. Where a later row changes an earlier fix, the later row holds.
+Rows MR-1 to MR-3 answer the mutants that survived sign-off.
 
 
 1 Findings
@@ -155,6 +156,29 @@ Table 1. Review findings
 |       |          |                                            | result beats. The tile's sticky      |                      |
 |       |          |                                            | flags feed only TILE_FLAGS.          |                      |
 +-------+----------+--------------------------------------------+--------------------------------------+----------------------+
+| MR-1  | low      | Sign-off mutant: the spine's centre valid  | None. No tile reads bcast_data in    | mutant-proofs        |
+|       |          | line keeps its stage 1 through reset.      | that slot, and the spine with        |                      |
+|       |          | After a reset that catches a term in that  | bcast_data seen only in the two      |                      |
+|       |          | stage, bcast_data loads once more in a     | cycles after an issue is proved      |                      |
+|       |          | slot that has no issue. Every testbench    | equal to the mutant. The RTL is      |                      |
+|       |          | run passes with it.                        | unchanged.                           |                      |
++-------+----------+--------------------------------------------+--------------------------------------+----------------------+
+| MR-2  | low      | Sign-off mutant: the adder's normalizer    | None. The magnitude that reaches the | mutant-proofs        |
+|       |          | counts one leading zero too few when no    | normalizer is either 0, which rounds |                      |
+|       |          | bit above bit 1 is set. Every testbench    | to zero whatever the count, or has   |                      |
+|       |          | run passes with it.                        | its leading one at bit 2 or above.   |                      |
+|       |          |                                            | The adder is proved equal to the     |                      |
+|       |          |                                            | mutant. The RTL is unchanged.        |                      |
++-------+----------+--------------------------------------------+--------------------------------------+----------------------+
+| MR-3  | low      | Sign-off mutant of the tile, drawn in tile | None. Tile 0 heads the chain         | mutant-proofs        |
+|       |          | 0: the merge lets other output go in the   | (chain_head tied high) and never     |                      |
+|       |          | second cycle of a chain add in flight.     | launches a chain add, and the merge  |                      |
+|       |          | Every testbench run passes with it.        | with chain_head held at 1 is proved  |                      |
+|       |          |                                            | equal to the mutant. With chain_head |                      |
+|       |          |                                            | free the same proof finds the        |                      |
+|       |          |                                            | difference, so tiles 1 to 7 would    |                      |
+|       |          |                                            | show it.                             |                      |
++-------+----------+--------------------------------------------+--------------------------------------+----------------------+
 
 
 2 Runs named in the table
@@ -178,6 +202,10 @@ scan-top                                scan shift through every chain of the ar
 clock-top                               the top's clock tree and its hold buffers
 tile and array sign-off timing          sign-off timing of each level in every mode at SS and FF, the array's
                                         with the routed tile's timing views
+mutant-proofs                           proofs that each surviving mutant, in a copy of its module under
+                                        tests/mutants, gives the same outputs as the RTL where they are read
+mutant-proofs-negative                  the same proofs on a mutant that the adder shows and on the merge with
+                                        chain_head free, each of which must end in a difference
 ======================================  ==========================================================================
 
 In the stalls run, a dropped load beat puts a bubble at each offset from 0 to 4
