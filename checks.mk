@@ -6,7 +6,6 @@
 
 CHECKS       := build/checks
 FLAT_MODES   ?= func shift capture mbist
-LATENCY_RUN  := $(CHECKS)/latency
 
 # ----------------------------------------------------------------------------
 # Flat timing, one session a mode with both corners
@@ -80,10 +79,5 @@ mutant-proofs-negative:
 # Targets that sign-off does not measure
 # ----------------------------------------------------------------------------
 
-$(LATENCY_RUN)/Vlatency_tb: $(TOP_RTL) tb/fakeram_256x64.v tb/cells/asap7_cells.v tests/latency/latency_tb.sv
-	@mkdir -p $(@D)
-	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module latency_tb \
-	  -Mdir $(@D) $^ > $(@D)/build.log 2>&1 || (tail -30 $(@D)/build.log; exit 1)
-
-check-targets: $(LATENCY_RUN)/Vlatency_tb
+check-targets: $(LATENCY_BENCH)
 	python3 scripts/check_targets.py --latency-bench $<

@@ -1,5 +1,5 @@
 # ============================================================================
-# sim.mk : netlist simulations of scan, reset and MBIST
+# sim.mk : simulations of netlists and the latency bench
 # ============================================================================
 
 SIMULATOR      := poppy
@@ -115,3 +115,15 @@ xcheck-top: $(SIM_CELLS) $(filter $(TOP_DATABASE_NETLIST),$(TOP_SIM_NETLIST))
 mbist-netlist: $(SIM_CELLS) $(filter $(TOP_DATABASE_NETLIST),$(TOP_SIM_NETLIST))
 	$(call require,$(TILE_SIM_NETLIST) $(TOP_SIM_NETLIST) $(SRAM_MODEL))
 	$(call simulate,$(TOP)/sim/mbist,mbist_tap_tb,$(TOP_SIM_FILES) tests/mbist_netlist/mbist_tap_tb.sv)
+
+# ----------------------------------------------------------------------------
+# Bank read to operand on the RTL
+# ----------------------------------------------------------------------------
+
+# Built as a program, which check-targets runs with its own cycle limit
+LATENCY_BENCH := build/checks/latency/Vlatency_tb
+
+$(LATENCY_BENCH): $(TOP_RTL) tb/fakeram_256x64.v tb/cells/asap7_cells.v tests/latency/latency_tb.sv
+	@mkdir -p $(@D)
+	$(SIMULATOR) verilate --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module latency_tb \
+	  -Mdir $(@D) $^ > $(@D)/build.log 2>&1 || (tail -30 $(@D)/build.log; exit 1)
