@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : flat timing and target checks across levels
+# checks.mk : flat timing, mutant proofs and target checks
 # ============================================================================
 
 .PHONY: flat-timing flat-timing-negative mutant-proofs mutant-proofs-negative check-targets
