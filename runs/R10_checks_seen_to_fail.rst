@@ -68,8 +68,10 @@ was not there.
 
 The bench was not changed, and
 ``signoff run signoff/cgra_array.toml --only bench`` passed 15 of 15 items.
-The sign-off's mutants check does not read these proofs, so it still counts
-the three as survivors.
+The sign-off's mutants check does not read these proofs. Run again with
+``--only mutants`` on the array (12 minutes, three threads), it passed 2 of
+2 items and listed the same survivors 21 and 22. The tile's mutants check
+was not run again.
 
 The targets were added in commits 44e5ec9 (flat timing) and a1feb15 (mutant
 proofs, with the proof command of c4c7ba8). The commands were::
