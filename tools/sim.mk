@@ -127,3 +127,14 @@ $(LATENCY_BENCH): $(TOP_RTL) tb/fakeram_256x64.v tb/cells/asap7_cells.v tests/la
 	@mkdir -p $(@D)
 	$(SIMULATOR) verilate --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module latency_tb \
 	  -Mdir $(@D) $^ > $(@D)/build.log 2>&1 || (tail -30 $(@D)/build.log; exit 1)
+
+# ----------------------------------------------------------------------------
+# MBIST against a clean and a stuck-bit SRAM model, on the RTL
+# ----------------------------------------------------------------------------
+
+MBIST_FAULT_RTL := rtl/cgra_pkg.sv $(filter-out rtl/cgra_pkg.sv,$(wildcard rtl/*.sv)) tb/cells/asap7_cells.v
+
+# Every fail flag must rise with the stuck bit, and none with the clean model
+mbist-fault:
+	$(call simulate,build/checks/mbist_fault/clean,mbist_fault_tb,$(MBIST_FAULT_RTL) tb/fakeram_256x64.v tests/mbist_fault/mbist_fault_tb.sv,+expect_fail=00)
+	$(call simulate,build/checks/mbist_fault/stuck,mbist_fault_tb,$(MBIST_FAULT_RTL) tests/mbist_fault/fakeram_256x64_stuck.v tests/mbist_fault/mbist_fault_tb.sv,+expect_fail=ff)
