@@ -181,12 +181,64 @@ Table 1. Review findings
 +-------+----------+--------------------------------------------+--------------------------------------+----------------------+
 
 
-2 Runs named in the table
-=========================
+2 Closure findings
+==================
 
-Table 2 describes the runs that the last column of Table 1 names.
+Once the tile was signed off and the top had been through its first whole
+sign-off run (R09), the layout, its constraints and its checks were read
+again. Table 2 lists what was found and what became of it.
 
-Table 2. Runs
+Table 2. Closure findings
+
++-------+--------------------------------------------+--------------------------------------------+---------------+
+| ID    | Finding                                    | Outcome                                    | Run           |
++=======+============================================+============================================+===============+
+| CL-1  | The limits gained the outlines set at RTL  | Fixed. The limits are copied unchanged.    | R13           |
+|       | freeze as goals on die_area_um2 (tile at   | The tile's die is 5,634 um2 and the top's  |               |
+|       | most 5,700 um2, top at most 77,000 um2).   | 76,444 um2.                                |               |
++-------+--------------------------------------------+--------------------------------------------+---------------+
+| CL-2  | Equivalence and the RTL check of the top   | Fixed. Each top chain starts with its      | R12, R13      |
+|       | stopped at the 16 tile scan_in pins, which | tile's chain, wired from the port as in    |               |
+|       | the stitch drove from lockup latches while | the RTL, and the top's share follows the   |               |
+|       | the RTL wires them to the ports. The       | tile's own lockup latch. The two constant  |               |
+|       | project's chain order, not the sign-off    | window-address registers were dropped from |               |
+|       | command, caused it.                        | the RTL. equiv and rtl pass as full        |               |
+|       |                                            | proofs, and the tool rows are gone.        |               |
++-------+--------------------------------------------+--------------------------------------------+---------------+
+| CL-3  | The top carried 5,490 hold buffers, 23% of | Fixed at the causes. The chains are        | R12, R13      |
+|       | its instances. Scan inputs across clock    | reordered after the tree by falling clock  |               |
+|       | leaves and SRAM inputs clocked after their | arrival, and each SRAM is clocked ahead of |               |
+|       | registers took most of them.               | its registers. 1,752 buffers remain, set   |               |
+|       |                                            | by the AXI crossings' port skew and the    |               |
+|       |                                            | load port's input budget. Flat hold at FF  |               |
+|       |                                            | is +8.9 ps in every mode.                  |               |
++-------+--------------------------------------------+--------------------------------------------+---------------+
+| CL-4  | mbist mode held its case analysis on a pin | Fixed. The run flag's register is found by | R13           |
+|       | whose name synthesis made up.              | its RTL name (u_mbist.active), and the     |               |
+|       |                                            | constraints stop unless exactly one        |               |
+|       |                                            | register matches.                          |               |
++-------+--------------------------------------------+--------------------------------------------+---------------+
+| CL-5  | Exceptions were not tabulated, and the     | Fixed. Specification, section 12, lists    | R12, R13      |
+|       | multicycle path to scan_out outside shift  | every exception with its endpoints by      |               |
+|       | rested on a written argument.              | mode, generated from the constraints. The  |               |
+|       |                                            | multicycle is gone, since the chains now   |               |
+|       |                                            | end in a top flop.                         |               |
++-------+--------------------------------------------+--------------------------------------------+---------------+
+| CL-6  | Flat timing had never failed on a bad      | Fixed. Both fail on bad inputs, and the    | R11           |
+|       | input, and three surviving mutants were    | mutants are proved equal where the design  |               |
+|       | called unreachable without proof.          | reads them (MR-1 to MR-3).                 |               |
++-------+--------------------------------------------+--------------------------------------------+---------------+
+| CL-7  | No whole make signoff had run from a clean | See R13.                                   | R13           |
+|       | checkout.                                  |                                            |               |
++-------+--------------------------------------------+--------------------------------------------+---------------+
+
+
+3 Runs named in the tables
+==========================
+
+Table 3 describes the runs that the last columns of Tables 1 and 2 name.
+
+Table 3. Runs
 
 ======================================  ==========================================================================
 Run                                     What it checks
