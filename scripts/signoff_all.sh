@@ -53,8 +53,6 @@ step netlist-sims make -k scan-tile xcheck-tile scan-top xcheck-top mbist-netlis
   || failures=$((failures + 1))
 step flat-timing make -k -j 4 flat-timing THREADS=1 || failures=$((failures + 1))
 step view-timing make check-view-timing THREADS=$own_threads || failures=$((failures + 1))
-step check-targets make check-targets THREADS=$own_threads || failures=$((failures + 1))
-
 wait $tile_job || failures=$((failures + 1))
 
 # ----------------------------------------------------------------------------
@@ -63,6 +61,9 @@ wait $tile_job || failures=$((failures + 1))
 
 step signoff-top signoff run signoff/cgra_array.toml --out build/signoff/cgra_array -j "$threads" --record \
   || failures=$((failures + 1))
+
+# The target checks read the top's IR drop from its sign-off report
+step check-targets make check-targets THREADS=$threads || failures=$((failures + 1))
 
 # ----------------------------------------------------------------------------
 # Summary
