@@ -24,7 +24,7 @@ Table 1. Hand-off views
 ==================  ==========  ==========  ===========================================
 View                cgra_tile   cgra_array  Notes
 ==================  ==========  ==========  ===========================================
-GDS                 yes         yes         the array's GDS includes the tile and SRAM layouts
+GDS                 yes         yes         the array's GDS includes the tile's, the SRAM is an empty cell
 LEF                 yes         yes         abstract with pins and blockages
 Liberty             yes         yes         timing models at SS, FF and typical
 Netlist             yes         yes         final routed netlist, scan stitched
@@ -33,8 +33,10 @@ SDC                 yes         yes         one file per mode
 Scan definitions    yes         yes         cells of each chain in shift order
 ==================  ==========  ==========  ===========================================
 
-The scan definitions are traced from the final netlist of each level. Figures
-in the Liberty views rest on the SRAM's abstract model and are estimates.
+The scan definitions are traced from the final netlist of each level. The kit
+gives the SRAM (fakeram_256x64) a LEF and a typical-corner Liberty model only,
+so its GDS cell is empty and the array's Liberty views at every corner are
+estimates on its paths.
 
 
 2 Clocks
@@ -404,26 +406,32 @@ The tile's timing view was checked against flat timing of the array in func
 mode. At each tile port the worst slack through the view is compared with
 the worst flat slack, and the view must never promise more than 5 ps beyond
 flat timing. Table 13 gives the three worst ports for each check at SS and FF
-(run R10). Over all 2,599 timed ports the view was between 6.6 ps more
-pessimistic and 1.1 ps more optimistic than flat timing.
+(run R13). Over all 2,599 timed ports the view was between 6.1 ps more
+pessimistic and 5.9 ps more optimistic than flat timing. The check fails at
+SS on hold at the 16 scan_in pins, where the view gives 5.9 ps more
+slack than flat timing and flat hold slack is 91 ps or more. There the
+chains enter each tile straight from a port's input buffer, and the view
+gives the same pins about 6 ps less setup slack, so the data arrives later
+through the view than through the flat netlist. The cause inside the timing
+model was not found, and this miss is open.
 
 Table 13. Tile view against flat timing on the worst ports, ps
 
 =======  ======  =====================================  =======  =======  ==========
 Corner   Check   Port                                   Flat     View     View-flat
 =======  ======  =====================================  =======  =======  ==========
-SS       setup   g_tile[1].u_tile/scan_in[0]            297.6    297.7    +0.0
-SS       setup   g_tile[7].u_tile/scan_in[0]            300.0    300.0    +0.0
-SS       setup   g_tile[2].u_tile/scan_in[0]            307.6    307.6    +0.0
-SS       hold    g_tile[7].u_tile/chain_out_last        57.5     57.7     +0.2
-SS       hold    g_tile[7].u_tile/chain_out_data[24]    77.1     77.1     +0.0
-SS       hold    g_tile[6].u_tile/cfg_rdata[0]          79.2     79.2     -0.0
-FF       setup   g_tile[7].u_tile/scan_in[0]            405.2    405.2    +0.0
-FF       setup   g_tile[1].u_tile/scan_in[0]            406.1    406.1    -0.0
-FF       setup   g_tile[6].u_tile/scan_in[1]            410.0    410.0    -0.0
-FF       hold    g_tile[7].u_tile/chain_out_last        29.5     29.9     +0.3
-FF       hold    g_tile[4].u_tile/bank_data[58]         33.7     33.7     -0.0
-FF       hold    g_tile[4].u_tile/bank_data[22]         34.5     34.5     -0.0
+SS       setup   g_tile[3].u_tile/scan_in[1]            154.1    148.0    -6.1
+SS       setup   g_tile[4].u_tile/scan_in[0]            164.0    157.9    -6.1
+SS       setup   g_tile[5].u_tile/scan_in[0]            175.6    169.4    -6.1
+SS       hold    g_tile[7].u_tile/scan_in[1]            114.0    119.9    +5.9
+SS       hold    g_tile[7].u_tile/chain_out_last        69.7     69.8     +0.1
+SS       hold    g_tile[4].u_tile/cfg_rdata[3]          76.8     76.9     +0.1
+FF       setup   g_tile[3].u_tile/scan_in[1]            320.1    318.3    -1.7
+FF       setup   g_tile[4].u_tile/scan_in[0]            339.0    337.2    -1.7
+FF       setup   g_tile[6].u_tile/scan_out[0]           342.3    341.8    -0.5
+FF       hold    g_tile[7].u_tile/chain_out_data[2]     33.9     33.9     -0.0
+FF       hold    g_tile[3].u_tile/cfg_rdata[3]          34.5     34.7     +0.2
+FF       hold    g_tile[3].u_tile/cfg_rdata[8]          35.8     36.1     +0.2
 =======  ======  =====================================  =======  =======  ==========
 
 

@@ -3,20 +3,19 @@ cgra_array,bench_fmas_per_cycle,16
 cgra_array,bench_reduction_cycles,325
 cgra_array,bench_sustained_end_ns,2786.4
 cgra_array,bench_sustained_start_ns,1648.7
-cgra_array,cell_area_um2,3679.66
+cgra_array,cell_area_um2,3350.32
 cgra_array,core_area_um2,75214.1
 cgra_array,die_area_um2,76443.5
-cgra_array,excepted_endpoints,4920
-cgra_array,exceptions,13
-cgra_array,hold_slack_ns,0.008954
+cgra_array,excepted_endpoints,4820
+cgra_array,exceptions,11
+cgra_array,hold_slack_ns,0.008646
 cgra_array,max_delays_ns,31.111
-cgra_array,multicycles,3
 cgra_array,period_ns,1.111
-cgra_array,power_mw,117.311
-cgra_array,setup_slack_ns,0.161792
-cgra_array,synth_cells,15078
-cgra_array,timed_endpoints,56342
-cgra_array,wire_length_um,335405
+cgra_array,power_mw,117.09
+cgra_array,setup_slack_ns,0.136801
+cgra_array,synth_cells,15138
+cgra_array,timed_endpoints,56258
+cgra_array,wire_length_um,332723
 cgra_tile,bench_fmas_per_cycle,16
 cgra_tile,bench_reduction_cycles,325
 cgra_tile,bench_sustained_end_ns,2786.4
