@@ -228,8 +228,11 @@ Table 2. Closure findings
 |       | input, and three surviving mutants were    | mutants are proved equal where the design  |               |
 |       | called unreachable without proof.          | reads them (MR-1 to MR-3).                 |               |
 +-------+--------------------------------------------+--------------------------------------------+---------------+
-| CL-7  | No whole make signoff had run from a clean | See R13.                                   | R13           |
-|       | checkout.                                  |                                            |               |
+| CL-7  | No whole make signoff had run from a clean | Fixed. One make signoff from a clean       | R13, R14      |
+|       | checkout.                                  | checkout gave SIGNOFF PASS at both levels  |               |
+|       |                                            | in 68 minutes, and the release bars pass.  |               |
+|       |                                            | The tile view's hold at its scan_in pins   |               |
+|       |                                            | is 0.9 ps past its own check and open.     |               |
 +-------+--------------------------------------------+--------------------------------------------+---------------+
 
 

@@ -155,7 +155,7 @@ static in every mode.
 The array has one supply, VDD and VSS, and no power domains. Its supply
 enters through bumps that land on its M9 straps, which feed the grid below
 them. VDD and VSS bumps alternate in both directions on a 50 um pitch, with pads 16 um wide. The
-R09 die of 357.48 by 213.84 um carries 7 by 4 bumps, the first a VDD bump at
+die of 357.48 by 213.84 um (R13) carries 7 by 4 bumps, the first a VDD bump at
 (28.74, 31.92) um from the lower left corner, and the processor's bump pattern
 must land on them. Table 6 gives the grid.
 
@@ -183,13 +183,13 @@ Table 7. IR drop budget at the workload's power
 ==============  ==========  ==============  ======
 Level           Budget      Measured        Run
 ==============  ==========  ==============  ======
-cgra_tile       0.5%        0.29%           R04
-cgra_array      1.8%        1.31%           R09
+cgra_tile       0.5%        0.29%           R13
+cgra_array      1.8%        1.31%           R13
 reserve         0.1%
-both, at 1.25x  3%          2.00%           R04, R09
+both, at 1.25x  3%          2.00%           R13
 ==============  ==========  ==============  ======
 
-The workload draws 117.3 mW (R09), of which the eight tiles and eight SRAMs
+The workload draws 117.1 mW (R13), of which the eight tiles and eight SRAMs
 take 109.4 mW. Each SRAM counts as 3 mW, an estimate, since the abstract model
 carries no power figures.
 
@@ -438,31 +438,23 @@ FF       hold    g_tile[3].u_tile/cfg_rdata[8]          35.8     36.1     +0.2
 9 Open items and estimates
 ==========================
 
-Table 14 lists what is not signed off or rests on an estimate.
+Both levels are signed off (R13) and pass the release bars (R14). Table 14
+lists what is open or rests on an estimate.
 
 Table 14. Open items and estimates
 
 ===============================  ==========================================================================
 Item                             State
 ===============================  ==========================================================================
-Top-level sign-off               Not signed off. Equivalence and the RTL check stop at the tile scan_in pins
-                                 that the scan stitch rewires and at its lockup latches, which the sign-off
-                                 cannot exclude (R09). The chain trace and the scan shift simulation stand
-                                 in for them. The chain order of section 7.2 drives the tile scan_in pins
-                                 straight from the ports, and both checks must be run again on the rebuilt
-                                 top.
-Two configuration bits           u_registers.cfg_read_addr[6] and [7] stay undecided by the RTL check. Both
-                                 are loaded only with 0, and the bench on the final netlist stands in (R09).
+Tile view at scan_in             The tile's timing view gives 5.9 ps more hold slack than flat timing at SS
+                                 at the 16 scan_in pins, against the 5 ps that the view check allows. Flat
+                                 hold slack there is 91 ps or more (R13, section 8).
 SRAM model                       The SRAM is the kit's abstract model. Its timing has a typical view only,
-                                 which every corner reads with twice the derate, so every SRAM path is an
-                                 estimate.
+                                 which every corner reads with twice the derate, so every SRAM path and the
+                                 array's timing views are estimates. Its GDS cell is empty.
 SRAM power                       3 mW for each SRAM, an estimate, in the power and IR drop figures.
 IDCODE                           The manufacturer field is 0 and must be set at integration.
-Top views                        The top's rebuilt timing views and the hand-off folder were not read by
-                                 any check in R09.
-Flat timing                      Met in every mode at SS and FF (R08), but not seen to fail on a bad
-                                 constraint or a negative slack.
+Hold buffers                     1,752 remain in the array (R12), set by the 30 ps port skew between clk
+                                 and axi_clk and by the load port's minimum input delay of 0.
 Antenna                          Not checked, because the kit has no antenna rules.
-Scan chain order                 The order of section 7.2 replaces that of R06 to R09, and its chains
-                                 must be simulated again on the rebuilt top.
 ===============================  ==========================================================================

@@ -26,4 +26,5 @@ listed for information only.
    R11   both        6769c82      checks    n/a         n/a       n/a        n/a       n/a    n/a
    R12   cgra_array  f2a9ca7      routed    +153.5      0         +9.2       0         0      3,350
    R13   both        59cff04      PASS      +54.1       0         +8.6       0         0      see record
+   R14   both        fb1e793      release   +54.1       0         +8.6       0         0      see record
    ====  ==========  ===========  ========  ==========  ========  =========  ========  =====  ===========
