@@ -132,7 +132,7 @@ estimate_parasitics -placement
 # An SRAM input needs 50 ps of hold, and the registers that drive it sit
 # behind a clock gate, so clocked with them an SRAM took two or three hold
 # buffers on each of its 73 inputs. Each SRAM's buffer is moved up the tree,
-# a level at a time, until the SRAM is clocked at least 15 ps before its
+# a level at a time, until the SRAM is clocked at least 30 ps before its
 # address and data registers at the fast corner. Their paths into the SRAM
 # are short and keep ample setup slack.
 source flow/lib/clock_arrivals.tcl
