@@ -2,7 +2,8 @@
 # cgra_array.sdc : top-level constraints shared by every mode
 # ============================================================================
 # The mode file sets ::cgra_mode (func, shift, capture or mbist) and sources
-# this file from the project root. Units are ps and fF.
+# this file from the project root, with ::cgra_period, the core clock period
+# of the speed grade (1111 at 900 MHz, 1000 at 1,000 MHz). Units are ps and fF.
 
 set shift_mode [expr {$::cgra_mode eq "shift"}]
 
@@ -16,7 +17,7 @@ if {$shift_mode} {
   # The tester drives both scan clocks from one source in shift
   create_clock -name axi_clk -period $core_period [get_ports axi_clk]
 } else {
-  set core_period 1111
+  set core_period $::cgra_period
   create_clock -name clk -period $core_period [get_ports clk]
   create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 [get_ports axi_clk]
 }

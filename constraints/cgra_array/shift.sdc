@@ -3,4 +3,5 @@
 # ============================================================================
 
 set ::cgra_mode shift
+set ::cgra_period 1111
 source constraints/cgra_array/cgra_array.sdc

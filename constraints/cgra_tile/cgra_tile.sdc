@@ -2,14 +2,17 @@
 # cgra_tile.sdc : tile constraints common to every mode
 # ============================================================================
 
-# ::cgra_mode comes from the mode file. Times are in ps and loads in fF.
+# The mode file sets ::cgra_mode (func, shift or capture) and ::cgra_period,
+# the core clock period of the speed grade in ps (1111 at 900 MHz, 1000 at
+# 1,000 MHz). Times are in ps and loads in fF.
 set shift_mode [expr {$::cgra_mode eq "shift"}]
+set func_period $::cgra_period
 
 # ----------------------------------------------------------------------------
 # Clock
 # ----------------------------------------------------------------------------
 
-set core_period [expr {$shift_mode ? 10000 : 1111}]
+set core_period [expr {$shift_mode ? 10000 : $func_period}]
 create_clock -name clk -period $core_period [get_ports clk]
 
 set_clock_uncertainty -setup 30 [get_clocks clk]
@@ -59,19 +62,29 @@ set core_outside [at_mean_arrival clk]
 # clk: tile-to-tile links (west and east edges)
 # ----------------------------------------------------------------------------
 
-# A link has one cycle less the setup uncertainty, 1111 - 30 = 1081 ps. The
-# source tile gets 250 ps from its register to the east pin, the channel or
-# the corridor 150 ps at most, and the destination tile 550 ps from the west
-# pin to its register. The 131 ps left over cover 20 ps of skew between tile
-# clock pins and the derate on both tile trees.
-#   output max = 1111 - 30 - 250 = 831
-#   input max  = 1111 - 30 - 550 = 531
-# The input delay holds the inside of the tile to its 550 ps share, rather
-# than to the 1081 - 400 = 681 ps that the source and the corridor leave, so
-# that the link keeps its margin. The ready signals run the other way and
-# take the same budgets.
-set_input_delay {*}$core_outside -max 531 $link_inputs
-set_output_delay {*}$core_outside -max 831 $link_outputs
+# A link has one cycle less the setup uncertainty. The source tile gets a
+# share from its register to the east pin, the channel or the corridor 150 ps
+# at most, and the destination tile a share from the west pin to its
+# register. What is left over covers 20 ps of skew between tile clock pins
+# and the derate on both tile trees.
+#   900 MHz:   1111 - 30 = 1081 = 250 + 150 + 550 + 131 left over
+#              output max = 1111 - 30 - 250 = 831
+#              input max  = 1111 - 30 - 550 = 531
+#   1,000 MHz: 1000 - 30 =  970 = 230 + 150 + 500 +  90 left over
+#              output max = 1000 - 30 - 230 = 720
+#              input max  = 1000 - 30 - 500 = 470
+# The input delay holds the inside of the tile to its share, rather than to
+# what the source and the corridor leave, so that the link keeps its margin.
+# The ready signals run the other way and take the same budgets.
+switch $func_period {
+  1111    { set source_share 250; set destination_share 550 }
+  1000    { set source_share 230; set destination_share 500 }
+  default { error "cgra_tile.sdc: no link shares for a $func_period ps clock" }
+}
+set link_output_max [expr {$func_period - 30 - $source_share}]
+set link_input_max  [expr {$func_period - 30 - $destination_share}]
+set_input_delay {*}$core_outside -max $link_input_max $link_inputs
+set_output_delay {*}$core_outside -max $link_output_max $link_outputs
 
 # The channels hold no cells, so the tile pads link hold paths itself. The
 # -30 ps cover 20 ps of skew between tile clock pins and 10 ps of derate on
@@ -84,11 +97,12 @@ set_output_delay {*}$core_outside -min -30 $link_outputs
 # ----------------------------------------------------------------------------
 
 # South ports face registers of the central row, which get the other half of
-# the cycle. chain_head is static but is registered like every other input,
-# so it is timed with them.
-set_input_delay {*}$core_outside -max 555 $south_inputs
+# the cycle: 555 ps at 900 MHz, 500 at 1,000 MHz. chain_head is static but is
+# registered like every other input, so it is timed with them.
+set south_budget [expr {$func_period / 2}]
+set_input_delay {*}$core_outside -max $south_budget $south_inputs
 set_input_delay {*}$core_outside -min 0 $south_inputs
-set_output_delay {*}$core_outside -max 555 $south_outputs
+set_output_delay {*}$core_outside -max $south_budget $south_outputs
 set_output_delay {*}$core_outside -min 0 $south_outputs
 
 # ----------------------------------------------------------------------------

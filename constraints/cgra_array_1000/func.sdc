@@ -1,0 +1,7 @@
+# ============================================================================
+# func.sdc : cgra_array constraints in func mode, 1,000 MHz grade
+# ============================================================================
+
+set ::cgra_mode func
+set ::cgra_period 1000
+source constraints/cgra_array/cgra_array.sdc

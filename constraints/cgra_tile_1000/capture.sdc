@@ -1,0 +1,7 @@
+# ============================================================================
+# capture.sdc : cgra_tile constraints in capture mode, 1,000 MHz grade
+# ============================================================================
+
+set ::cgra_mode capture
+set ::cgra_period 1000
+source constraints/cgra_tile/cgra_tile.sdc

@@ -1,0 +1,7 @@
+# ============================================================================
+# func.sdc : cgra_tile constraints in func mode, 1,000 MHz grade
+# ============================================================================
+
+set ::cgra_mode func
+set ::cgra_period 1000
+source constraints/cgra_tile/cgra_tile.sdc

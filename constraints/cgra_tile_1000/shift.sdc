@@ -1,0 +1,7 @@
+# ============================================================================
+# shift.sdc : cgra_tile constraints in shift mode, 1,000 MHz grade
+# ============================================================================
+
+set ::cgra_mode shift
+set ::cgra_period 1000
+source constraints/cgra_tile/cgra_tile.sdc
