@@ -112,16 +112,19 @@ xcheck-top: $(SIM_CELLS) $(filter $(TOP_DATABASE_NETLIST),$(TOP_SIM_NETLIST))
 # MBIST through the TAP
 # ----------------------------------------------------------------------------
 
+# March C- runs at the core clock of the grade
+CORE_PERIOD_NS := $(if $(GRADE_SUFFIX),1.000,1.111)
+
 mbist-netlist: $(SIM_CELLS) $(filter $(TOP_DATABASE_NETLIST),$(TOP_SIM_NETLIST))
 	$(call require,$(TILE_SIM_NETLIST) $(TOP_SIM_NETLIST) $(SRAM_MODEL))
-	$(call simulate,$(TOP)/sim/mbist,mbist_tap_tb,$(TOP_SIM_FILES) tests/mbist_netlist/mbist_tap_tb.sv)
+	$(call simulate,$(TOP)/sim/mbist,mbist_tap_tb,$(TOP_SIM_FILES) tests/mbist_netlist/mbist_tap_tb.sv,+define+CORE_PERIOD_NS=$(CORE_PERIOD_NS))
 
 # ----------------------------------------------------------------------------
 # Bank read to operand on the RTL
 # ----------------------------------------------------------------------------
 
 # Built as a program, which check-targets runs with its own cycle limit
-LATENCY_BENCH := build/checks/latency/Vlatency_tb
+LATENCY_BENCH := build/checks$(GRADE_SUFFIX)/latency/Vlatency_tb
 
 $(LATENCY_BENCH): $(TOP_RTL) tb/fakeram_256x64.v tb/cells/asap7_cells.v tests/latency/latency_tb.sv
 	@mkdir -p $(@D)

@@ -54,7 +54,10 @@ set_thread_count $::env(THREADS)
 # Constraints and synthesis
 # ----------------------------------------------------------------------------
 
-read_sdc -read_dir /opt/signoff $::env(SDC)
+# A grade's mode file sources the level's common file from the level's own
+# constraints folder, and the common file sources signoff's helper
+set common_sdc_dir constraints/$top
+read_sdc -read_dir /opt/signoff -read_dir $common_sdc_dir $::env(SDC)
 
 synthesize -stages $::env(STAGES)
 

@@ -2,10 +2,11 @@
 # top.mk : cgra_array flow and the tile's views for it
 # ============================================================================
 
-TOP             := build/cgra_array
+TOP             := build/cgra_array$(GRADE_SUFFIX)
 TOP_RTL         := $(shell python3 scripts/rtl_files.py cgra_array 2>/dev/null)
-TOP_SDC         := constraints/cgra_array/func.sdc
-TOP_CONSTRAINTS := $(wildcard constraints/cgra_array/*.sdc) /opt/signoff/sdc.tcl
+TOP_SDC_DIR     := constraints/cgra_array$(GRADE_SUFFIX)
+TOP_SDC         := $(TOP_SDC_DIR)/func.sdc
+TOP_CONSTRAINTS := $(sort $(wildcard $(TOP_SDC_DIR)/*.sdc) constraints/cgra_array/cgra_array.sdc) /opt/signoff/sdc.tcl
 TOP_NETLIST     := $(TOP)/synth/cgra_array.v
 TOP_LAYOUT      := flow/lib/cells.tcl flow/lib/setup.tcl flow/cgra_array/setup.tcl $(TOP_CONSTRAINTS) tools/top.mk
 
