@@ -8,6 +8,19 @@ SHELL       := bash
 
 THREADS ?= 4
 
+# Speed grade: 900 MHz (the default) or 1,000 MHz. Each grade builds from the
+# same sources into folders of its own (build/cgra_tile_1000 and so on), with
+# the mode files of its constraints folder and the sign-off configurations of
+# its name, so that both grades stand side by side.
+GRADE ?= 900
+ifeq ($(GRADE),900)
+GRADE_SUFFIX :=
+else ifeq ($(GRADE),1000)
+GRADE_SUFFIX := _1000
+else
+$(error GRADE is 900 or 1000, not $(GRADE))
+endif
+
 include tools/tools.mk
 
 .PHONY: FORCE synth-tile floorplan-tile gplace-tile place-tile picture-tile check-tile ci-tile clean-tile \
@@ -25,10 +38,11 @@ endef
 # cgra_tile
 # ============================================================================
 
-TILE     := build/cgra_tile
+TILE     := build/cgra_tile$(GRADE_SUFFIX)
 TILE_RTL := $(shell python3 scripts/rtl_files.py cgra_tile 2>/dev/null)
-TILE_SDC := constraints/cgra_tile/func.sdc
-TILE_CONSTRAINTS := $(wildcard constraints/cgra_tile/*.sdc) /opt/signoff/sdc.tcl
+TILE_SDC_DIR := constraints/cgra_tile$(GRADE_SUFFIX)
+TILE_SDC := $(TILE_SDC_DIR)/func.sdc
+TILE_CONSTRAINTS := $(sort $(wildcard $(TILE_SDC_DIR)/*.sdc) constraints/cgra_tile/cgra_tile.sdc) /opt/signoff/sdc.tcl
 TILE_NETLIST := $(TILE)/synth/cgra_tile.v
 LAYOUT_COMMON := flow/lib/cells.tcl flow/lib/setup.tcl $(TILE_CONSTRAINTS) tools/tools.mk
 
@@ -222,7 +236,7 @@ views-tile-final: $(TILE)/final.odb
 	$(MAKE) views-tile TILE_VIEW_SOURCE=$(TILE)/final.odb
 
 signoff-tile: $(TILE)/final.odb $(TILE_FINAL)/cgra_tile.gds
-	signoff run signoff/cgra_tile.toml --out build/signoff/cgra_tile -j $(THREADS)
+	signoff run signoff/cgra_tile$(GRADE_SUFFIX).toml --out build/signoff/cgra_tile$(GRADE_SUFFIX) -j $(THREADS)
 -include tools/sim.mk
 -include ci.mk
 -include checks.mk

@@ -4,7 +4,7 @@
 
 .PHONY: flat-timing flat-timing-negative mutant-proofs mutant-proofs-negative check-targets check-view-timing
 
-CHECKS       := build/checks
+CHECKS       := build/checks$(GRADE_SUFFIX)
 FLAT_MODES   ?= func shift capture mbist
 
 # ----------------------------------------------------------------------------
@@ -21,9 +21,13 @@ flat-timing: $(FLAT_LOGS)
 	  tail -1 $(CHECKS)/flat_$$mode.log | grep -qx PASS || { echo "flat timing $$mode: see $(CHECKS)/flat_$$mode.log"; status=1; }; \
 	done; exit $$status
 
+# The grade's final netlists, parasitics and mode files
+FLAT_INPUTS = TILE_NETLIST=$(TILE_FINAL)/cgra_tile.v TILE_SPEF=$(TILE_FINAL)/cgra_tile.spef \
+              TOP_NETLIST=$(TOP)/final/cgra_array.v TOP_SPEF=$(TOP)/final/cgra_array.spef
+
 $(CHECKS)/flat_%.log: FORCE
 	@mkdir -p $(CHECKS)
-	-@MODE=$* sta -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $@ 2>&1
+	-@MODE=$* FLAT_SDC=$(TOP_SDC_DIR)/$*.sdc $(FLAT_INPUTS) sta -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $@ 2>&1
 
 # The same script on func constraints that no path meets must fail on setup
 # and hold, over the whole array and on the links between tiles.
@@ -31,7 +35,7 @@ FLAT_NEGATIVE_SDC ?= tests/cases/flat_func_tight.sdc
 
 flat-timing-negative:
 	@mkdir -p $(CHECKS)
-	@MODE=func FLAT_SDC=$(FLAT_NEGATIVE_SDC) sta -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl \
+	@MODE=func FLAT_SDC=$(FLAT_NEGATIVE_SDC) $(FLAT_INPUTS) sta -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl \
 	  > $(CHECKS)/flat_negative.log 2>&1; \
 	log=$(CHECKS)/flat_negative.log; status=0; \
 	grep '^FAIL ' $$log | head -8; \
@@ -85,15 +89,20 @@ mutant-proofs-negative:
 # ----------------------------------------------------------------------------
 
 check-targets: $(LATENCY_BENCH)
-	python3 scripts/check_targets.py --latency-bench $<
+	python3 scripts/check_targets.py --latency-bench $< \
+	  --tile-def $(TILE_FINAL)/cgra_tile.def --tile-floorplan $(TILE)/floorplan.def \
+	  --top-def $(TOP)/final/cgra_array.def --tile-lef $(TILE_VIEWS)/cgra_tile.lef \
+	  --tile-chains $(TILE)/scan_chains.txt --top-chains $(TOP)/scan_chains.txt \
+	  --tile-report build/signoff/cgra_tile$(GRADE_SUFFIX)/report.json \
+	  --top-report build/signoff/cgra_array$(GRADE_SUFFIX)/report.json
 
 # ----------------------------------------------------------------------------
 # Tile timing view against flat timing, port by port
 # ----------------------------------------------------------------------------
 
 VIEW_TIMING := $(CHECKS)/view_timing
-VIEW_TIMING_INPUTS := build/cgra_tile/final/cgra_tile.v build/cgra_tile/final/cgra_tile.spef \
-                      build/cgra_array/final/cgra_array.v build/cgra_array/final/cgra_array.spef
+VIEW_TIMING_INPUTS := $(TILE_FINAL)/cgra_tile.v $(TILE_FINAL)/cgra_tile.spef \
+                      $(TOP)/final/cgra_array.v $(TOP)/final/cgra_array.spef
 
 # $(call rejects,command,log) passes only when the command fails with FAIL
 define rejects
@@ -114,6 +123,9 @@ $(VIEW_TIMING)/inputs.stamp: scripts/view_timing.tcl flow/lib/cells.tcl $(TOP_CO
 $(VIEW_TIMING)/%.tsv: export PORT_SLACKS = $@
 $(VIEW_TIMING)/%.tsv: export MODEL       = $(word 1,$(subst _, ,$(notdir $*)))
 $(VIEW_TIMING)/%.tsv: export CORNER      = $(word 2,$(subst _, ,$(notdir $*)))
+$(VIEW_TIMING)/%.tsv: export TILE_BUILD  = $(TILE)
+$(VIEW_TIMING)/%.tsv: export TOP_BUILD   = $(TOP)
+$(VIEW_TIMING)/%.tsv: export VIEW_SDC    = $(TOP_SDC)
 $(VIEW_TIMING)/%.tsv: $(VIEW_TIMING)/inputs.stamp
 	$(call layout,scripts/view_timing.tcl,view_timing_$(subst /,_,$*),,,$(VIEW_TIMING))
 

@@ -4,7 +4,7 @@
 
 .PHONY: handoff handoff-views check-lef check-scan-chains signoff
 
-HANDOFF      := build/handoff
+HANDOFF      := build/handoff$(GRADE_SUFFIX)
 HANDOFF_TILE := $(HANDOFF)/cgra_tile
 HANDOFF_TOP  := $(HANDOFF)/cgra_array
 TILE_MODES   := func shift capture
@@ -72,13 +72,13 @@ $(TOP)/handoff_sdc.stamp: flow/lib/mode_sdc.tcl flow/lib/setup.tcl flow/lib/cell
 $(HANDOFF_TILE)/cgra_tile.%.sdc: export SDC_OUTPUT = $@
 $(HANDOFF_TILE)/cgra_tile.%.sdc: export SETUP      = flow/lib/setup.tcl
 $(HANDOFF_TILE)/cgra_tile.%.sdc: $(TILE)/handoff_sdc.stamp
-	$(call layout,flow/lib/mode_sdc.tcl,handoff_sdc_$*,$(TILE_FINAL)/cgra_tile.v,constraints/cgra_tile/$*.sdc,$(TILE))
+	$(call layout,flow/lib/mode_sdc.tcl,handoff_sdc_$*,$(TILE_FINAL)/cgra_tile.v,$(TILE_SDC_DIR)/$*.sdc,$(TILE))
 
 $(HANDOFF_TOP)/cgra_array.%.sdc: export SDC_OUTPUT = $@
 $(HANDOFF_TOP)/cgra_array.%.sdc: export SETUP      = flow/cgra_array/setup.tcl
 $(HANDOFF_TOP)/cgra_array.%.sdc: export TILE_VIEWS := $(TILE_VIEWS)
 $(HANDOFF_TOP)/cgra_array.%.sdc: $(TOP)/handoff_sdc.stamp
-	$(call layout,flow/lib/mode_sdc.tcl,handoff_sdc_$*,$(TOP)/final/cgra_array.v,constraints/cgra_array/$*.sdc,$(TOP))
+	$(call layout,flow/lib/mode_sdc.tcl,handoff_sdc_$*,$(TOP)/final/cgra_array.v,$(TOP_SDC_DIR)/$*.sdc,$(TOP))
 
 # ----------------------------------------------------------------------------
 # Scan chains traced through the final netlists
@@ -118,8 +118,9 @@ check-lef: $(HANDOFF_TILE)/cgra_tile.lef $(HANDOFF_TOP)/cgra_array.lef
 # netlist with one SI pin rewired
 check-scan-chains:
 	@mkdir -p $(REJECTS)
+	cp tests/handoff/tile.scan_chains $(REJECTS)/tile.scan_chains
 	python3 scripts/scan_chains.py tests/handoff/tile_order.v $(REJECTS)/tile_order.scan_chains \
-	  --lef $(TECH_LEF) $(CELL_LEFS) tests/handoff/tile.lef --block cgra_tile=tests/handoff/tile.scan_chains
+	  --lef $(TECH_LEF) $(CELL_LEFS) tests/handoff/tile.lef --block cgra_tile=$(REJECTS)/tile.scan_chains
 	diff tests/handoff/tile_order.expected $(REJECTS)/tile_order.scan_chains
 	python3 tests/handoff/rewire_si.py $(TILE_FINAL)/cgra_tile.v $(REJECTS)/rewired_si.v
 	$(call rejects,python3 scripts/scan_chains.py $(REJECTS)/rewired_si.v $(REJECTS)/rewired_si.scan_chains \
@@ -140,20 +141,22 @@ $(HANDOFF)/README.rst: $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES) scripts/handof
 # figures recorded in runs/signoff.csv, and the project's own checks of the
 # final netlists and views. build/signoff/logs/summary.txt lists each step.
 signoff:
-	scripts/signoff_all.sh $(THREADS)
+	scripts/signoff_all.sh $(THREADS) $(GRADE)
 
 # The release bars on both levels, side by side, after make signoff. Each
 # run writes to a folder of its own, so the whole run's reports stay.
 .PHONY: release
 
+RELEASE_LOGS := build/signoff/logs$(GRADE_SUFFIX)
+
 release:
-	@mkdir -p build/signoff/logs
-	signoff run signoff/cgra_tile.toml --release --out build/signoff/cgra_tile.release -j $(THREADS) \
-	  > build/signoff/logs/release-tile.log 2>&1 & tile=$$!; \
-	signoff run signoff/cgra_array.toml --release --out build/signoff/cgra_array.release -j $(THREADS) \
-	  > build/signoff/logs/release-top.log 2>&1; top=$$?; \
+	@mkdir -p $(RELEASE_LOGS)
+	signoff run signoff/cgra_tile$(GRADE_SUFFIX).toml --release --out build/signoff/cgra_tile$(GRADE_SUFFIX).release \
+	  -j $(THREADS) > $(RELEASE_LOGS)/release-tile.log 2>&1 & tile=$$!; \
+	signoff run signoff/cgra_array$(GRADE_SUFFIX).toml --release --out build/signoff/cgra_array$(GRADE_SUFFIX).release \
+	  -j $(THREADS) > $(RELEASE_LOGS)/release-top.log 2>&1; top=$$?; \
 	wait $$tile; tile=$$?; \
-	tail -n 1 build/signoff/logs/release-tile.log build/signoff/logs/release-top.log; \
+	tail -n 1 $(RELEASE_LOGS)/release-tile.log $(RELEASE_LOGS)/release-top.log; \
 	test $$tile -eq 0 -a $$top -eq 0
 
 # ----------------------------------------------------------------------------

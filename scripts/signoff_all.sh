@@ -3,8 +3,10 @@
 # signoff_all.sh : both levels to GDS, sign-off and own checks
 # ============================================================================
 #
-# Usage: scripts/signoff_all.sh THREADS
+# Usage: scripts/signoff_all.sh THREADS [GRADE]
 #
+# GRADE is 900 (the default) or 1000, and selects the build folders, the
+# constraints and the sign-off configurations of that speed grade.
 # The tile's sign-off runs beside the top's flow and the project's own checks;
 # the top's sign-off starts once the tile's has ended, since its levels check
 # reads the tile's run. Every step runs even when an earlier one fails, and
@@ -12,7 +14,13 @@
 
 set -u
 threads=${1:-8}
-logs=build/signoff/logs
+grade=${2:-900}
+case $grade in
+  900)  suffix= ;;
+  1000) suffix=_1000 ;;
+  *)    echo "grade $grade: 900 or 1000"; exit 2 ;;
+esac
+logs=build/signoff/logs$suffix
 mkdir -p "$logs"
 summary=$logs/summary.txt
 : > "$summary"
@@ -36,34 +44,34 @@ step() {
 # Tile to GDS and its views
 # ----------------------------------------------------------------------------
 
-step tile-flow make gds-tile views-tile-final THREADS=$threads || failures=$((failures + 1))
+step tile-flow make gds-tile views-tile-final GRADE=$grade THREADS=$threads || failures=$((failures + 1))
 
 # ----------------------------------------------------------------------------
 # Tile sign-off beside the top's flow and the own checks
 # ----------------------------------------------------------------------------
 
-step signoff-tile signoff run signoff/cgra_tile.toml --out build/signoff/cgra_tile -j "$threads" --record &
+step signoff-tile signoff run signoff/cgra_tile$suffix.toml --out build/signoff/cgra_tile$suffix -j "$threads" --record &
 tile_job=$!
 
 own_threads=$(( threads / 2 > 1 ? threads / 2 : 1 ))
-step top-flow make gds-top views-top check-top THREADS=$own_threads || failures=$((failures + 1))
-step handoff make handoff THREADS=$own_threads || failures=$((failures + 1))
-step check-scan-chains make check-scan-chains || failures=$((failures + 1))
-step netlist-sims make -k scan-tile xcheck-tile scan-top xcheck-top mbist-netlist THREADS=$own_threads \
+step top-flow make gds-top views-top check-top GRADE=$grade THREADS=$own_threads || failures=$((failures + 1))
+step handoff make handoff GRADE=$grade THREADS=$own_threads || failures=$((failures + 1))
+step check-scan-chains make check-scan-chains GRADE=$grade || failures=$((failures + 1))
+step netlist-sims make -k scan-tile xcheck-tile scan-top xcheck-top mbist-netlist GRADE=$grade THREADS=$own_threads \
   || failures=$((failures + 1))
-step flat-timing make -k -j 4 flat-timing THREADS=1 || failures=$((failures + 1))
-step view-timing make check-view-timing THREADS=$own_threads || failures=$((failures + 1))
+step flat-timing make -k -j 4 flat-timing GRADE=$grade THREADS=1 || failures=$((failures + 1))
+step view-timing make check-view-timing GRADE=$grade THREADS=$own_threads || failures=$((failures + 1))
 wait $tile_job || failures=$((failures + 1))
 
 # ----------------------------------------------------------------------------
 # Top sign-off
 # ----------------------------------------------------------------------------
 
-step signoff-top signoff run signoff/cgra_array.toml --out build/signoff/cgra_array -j "$threads" --record \
+step signoff-top signoff run signoff/cgra_array$suffix.toml --out build/signoff/cgra_array$suffix -j "$threads" --record \
   || failures=$((failures + 1))
 
 # The target checks read the top's IR drop from its sign-off report
-step check-targets make check-targets THREADS=$threads || failures=$((failures + 1))
+step check-targets make check-targets GRADE=$grade THREADS=$threads || failures=$((failures + 1))
 
 # ----------------------------------------------------------------------------
 # Summary
@@ -71,9 +79,9 @@ step check-targets make check-targets THREADS=$threads || failures=$((failures +
 
 for level in cgra_tile cgra_array; do
   name=$([ $level = cgra_tile ] && echo signoff-tile || echo signoff-top)
-  grep -E "^(SIGNOFF|FAIL|OPEN) " "$logs/$name.log" | sed "s/^/$level: /" | tee -a "$summary"
+  grep -E "^(SIGNOFF|FAIL|OPEN) " "$logs/$name.log" | sed "s/^/$level$suffix: /" | tee -a "$summary"
 done
 elapsed=$(( $(date +%s) - started ))
-printf "whole sign-off: %d failed steps, %d min %d s at commit %s\n" $failures $((elapsed / 60)) $((elapsed % 60)) \
+printf "whole sign-off, $grade MHz grade: %d failed steps, %d min %d s at commit %s\n" $failures $((elapsed / 60)) $((elapsed % 60)) \
   "$(git rev-parse --short HEAD 2>/dev/null || echo unknown)" | tee -a "$summary"
 [ $failures -eq 0 ]

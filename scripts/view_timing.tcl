@@ -8,13 +8,15 @@ source flow/lib/cells.tcl
 set model  $::env(MODEL)
 set corner $::env(CORNER)
 set output $::env(PORT_SLACKS)
-set sdc    constraints/cgra_array/func.sdc
+set sdc    $::env(VIEW_SDC)
 
-set tile_netlist build/cgra_tile/final/cgra_tile.v
-set tile_spef    build/cgra_tile/final/cgra_tile.spef
-set tile_lib     [expr {[info exists ::env(TILE_LIB)] ? $::env(TILE_LIB) : "build/cgra_tile/views/cgra_tile.$corner.lib"}]
-set top_netlist  build/cgra_array/final/cgra_array.v
-set top_spef     build/cgra_array/final/cgra_array.spef
+set tile_build   $::env(TILE_BUILD)
+set top_build    $::env(TOP_BUILD)
+set tile_netlist $tile_build/final/cgra_tile.v
+set tile_spef    $tile_build/final/cgra_tile.spef
+set tile_lib     [expr {[info exists ::env(TILE_LIB)] ? $::env(TILE_LIB) : "$tile_build/views/cgra_tile.$corner.lib"}]
+set top_netlist  $top_build/final/cgra_array.v
+set top_spef     $top_build/final/cgra_array.spef
 
 foreach file [list $tile_netlist $tile_spef $tile_lib $top_netlist $top_spef $sdc] {
   if {![file exists $file]} {

@@ -6,7 +6,11 @@
 
 module mbist_tap_tb;
 
+`ifdef CORE_PERIOD_NS
+  localparam real         CLK_PERIOD_NS    = `CORE_PERIOD_NS;
+`else
   localparam real         CLK_PERIOD_NS    = 1.111;
+`endif
   localparam real         TCK_HALF_NS      = 10.0;
   localparam int          RESET_CYCLES     = 32;
   localparam int          POLL_LIMIT       = 100;

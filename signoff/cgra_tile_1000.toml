@@ -1,0 +1,76 @@
+# ============================================================================
+# cgra_tile_1000.toml : sign-off configuration of the tile at 1,000 MHz
+# ============================================================================
+
+include = "signoff/cgra_tile_1000.limits.toml"
+design  = "designs/cgra_tile_1000.json"
+
+[files]
+synth = "build/cgra_tile_1000/synth/cgra_tile.v"
+def   = "build/cgra_tile_1000/final/cgra_tile.def"
+gds   = "build/cgra_tile_1000/final/cgra_tile.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/cgra_tile_1000/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cgra_tile_1000/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/cgra_tile_1000/capture.sdc"]
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chains and lockup latches are added by the layout flow after the floorplan"
+
+# Port budgets of the hardened tile: the first entry that matches binds
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
+modes     = ["func", "capture"]
+input_ns  = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10.0
+
+# Tile-to-tile links: 500 ps inside the receiving tile, 230 ps out of the
+# sending one, and minimum delays below zero so the tile pads its own hold
+[[timing.port]]
+name      = ["chain_in_*", "nbr_in_*", "chain_out_*", "nbr_out_*"]
+input_ns  = [-0.03, 0.470]
+output_ns = [-0.03, 0.720]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 25.0
+
+# South edge: registers in the central row, half a cycle each way
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10.0
+
+# Structure
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "each scan chain ends in a lockup latch before scan_out, so the next level's first flop can take the bit half a cycle later"
+
+[[allow]]
+what   = "unread_input"
+names  = ["issue_mode[1]", "test_mode"]
+reason = "each term carries its partial index and round bits, so the tile needs no job tag; the tile's reset arrives registered from the top, so test mode has nothing to bypass here; both ports are kept for the planned pin list"
