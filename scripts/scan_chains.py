@@ -5,6 +5,7 @@
 
 import argparse
 import fnmatch
+import os
 import re
 import sys
 from pathlib import Path
@@ -432,7 +433,10 @@ def main():
         chains = read_definition(definition)
         for chain in chains.values():
             chain["index"] = port_index(chain["scan_out"])
-        blocks[master] = (definition, chains)
+        # The output names the block's file as the hand-off holds it, from
+        # the output's own folder, never by a build path
+        named = os.path.relpath(definition, os.path.dirname(os.path.abspath(arguments.output)))
+        blocks[master] = (named, chains)
 
     design = Design(module, directions, blocks)
     scan_outs = sorted((bit for bit in module.outputs if re.match(r"scan_out\b", bit)), key=port_index)
@@ -472,7 +476,7 @@ def main():
     if errors:
         raise TraceError("\n".join(errors))
 
-    lines = [f"# {module.name} scan chains, traced from {arguments.netlist}",
+    lines = [f"# {module.name} scan chains, traced from {os.path.basename(arguments.netlist)}",
              "# chain INDEX SCAN_IN SCAN_OUT LENGTH INVERTED_AT_SCAN_OUT CLOCKS_IN_SHIFT_ORDER",
              "# POSITION INSTANCE CELL INVERTED CLOCK",
              "# tile FIRST_POSITION INSTANCE CHAIN LENGTH OFFSET DEFINITION",
