@@ -138,3 +138,43 @@ MBIST_FAULT_RTL := rtl/cgra_pkg.sv $(filter-out rtl/cgra_pkg.sv,$(wildcard rtl/*
 mbist-fault:
 	$(call simulate,build/checks/mbist_fault/clean,mbist_fault_tb,$(MBIST_FAULT_RTL) tb/fakeram_256x64.v tests/mbist_fault/mbist_fault_tb.sv,+expect_fail=00)
 	$(call simulate,build/checks/mbist_fault/stuck,mbist_fault_tb,$(MBIST_FAULT_RTL) tests/mbist_fault/fakeram_256x64_stuck.v tests/mbist_fault/mbist_fault_tb.sv,+expect_fail=ff)
+
+# ----------------------------------------------------------------------------
+# One tile off the chain head, on the RTL and on the merge_quiet mutant
+# ----------------------------------------------------------------------------
+
+# The bench holds each upstream chain word back to the last cycle that the
+# pending-sum rule allows (specification, section 3.4), so the next job's
+# words are ready in the second cycle of the chain addition in flight.
+TILE_MERGE        := build/checks/tile_merge
+TILE_MERGE_RTL    := $(shell python3 scripts/rtl_files.py cgra_tile 2>/dev/null) tb/cells/asap7_cells.v
+TILE_MERGE_BENCH  := tb/cgra_tb_fp.sv tests/tile_merge/tile_merge_tb.sv
+TILE_MERGE_MUTANT := $(subst rtl/cgra_merge.sv,tests/mutants/merge_quiet.sv,$(TILE_MERGE_RTL)) $(TILE_MERGE_BENCH)
+
+.PHONY: tile-merge tile-merge-mutant
+
+tile-merge:
+	$(call simulate,$(TILE_MERGE)/rtl,tile_merge_tb,$(TILE_MERGE_RTL) $(TILE_MERGE_BENCH))
+
+# Passes only if the same bench fails with the mutant in place of the merge:
+# a count with failures and a nonzero exit, no watchdog, a failed chain check
+# in both limit scenarios (order, and a lost chain word), and the array-like
+# scenario still passing.
+tile-merge-mutant:
+	@mkdir -p $(TILE_MERGE)/merge_quiet
+	@echo "$(SIMULATOR): $(TILE_MERGE_MUTANT)"
+	@cd $(TILE_MERGE)/merge_quiet && timeout $(SIMULATOR_WALL) $(SIMULATOR) sim --threads $(THREADS) -nospecify --top tile_merge_tb \
+	  $(abspath $(TILE_MERGE_MUTANT)) $(SIM_ARGS) > simulation.log 2>&1; echo $$? > simulation.status
+	@log=$(TILE_MERGE)/merge_quiet/simulation.log; status=$$(cat $(TILE_MERGE)/merge_quiet/simulation.status); \
+	grep -E '^(FAIL|  missing)' $$log | sort -u || true; \
+	line=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $$log | tail -1); \
+	echo "mutant run: $${line:-no count from the bench}, exit status $$status"; \
+	set -- $$line; ok=1; \
+	{ [ -n "$$line" ] && [ "$$3" -gt 0 ] && [ "$$status" != 0 ] && [ "$$status" != 124 ]; } || ok=0; \
+	! grep -q 'watchdog' $$log || ok=0; \
+	for scenario in 'RC d=-?[0-9]+ limit' 'RRS d=-?[0-9]+ limit'; do \
+	  grep -Eq "^(FAIL cycle [0-9]+|  missing): $$scenario " $$log || { echo "no failed check in $$scenario"; ok=0; }; \
+	done; \
+	grep -Eq '^PASS cycle [0-9]+: RC d=-19 ' $$log || { echo "the array-like scenario did not pass"; ok=0; }; \
+	if [ $$ok = 1 ]; then echo "merge_quiet rejected by the tile merge bench"; echo "1 passed, 0 failed"; \
+	else echo "merge_quiet was not rejected as expected, see $$log"; echo "0 passed, 1 failed"; exit 1; fi
