@@ -60,7 +60,8 @@ ci-early-array: synth-top views-tile
 # Everything, with the long sign-off runs side by side
 # ----------------------------------------------------------------------------
 
-ci-quick: ci-model ci-docs ci-tile ci-gate-tile ci-equiv mutant-proofs mutant-proofs-negative mbist-fault
+ci-quick: ci-model ci-docs ci-tile ci-gate-tile ci-equiv mutant-proofs mutant-proofs-negative mbist-fault \
+          tile-merge tile-merge-mutant
 
 ci: ci-quick
 	$(MAKE) -j 4 --output-sync=target ci-signoff-array ci-signoff-tile ci-early-tile ci-early-array

@@ -170,14 +170,21 @@ Table 1. Review findings
 |       |          |                                            | The adder is proved equal to the     |                      |
 |       |          |                                            | mutant. The RTL is unchanged.        |                      |
 +-------+----------+--------------------------------------------+--------------------------------------+----------------------+
-| MR-3  | low      | Sign-off mutant of the tile, drawn in tile | None. Tile 0 heads the chain         | mutant-proofs        |
-|       |          | 0: the merge lets other output go in the   | (chain_head tied high) and never     |                      |
-|       |          | second cycle of a chain add in flight.     | launches a chain add, and the merge  |                      |
-|       |          | Every testbench run passes with it.        | with chain_head held at 1 is proved  |                      |
-|       |          |                                            | equal to the mutant. With chain_head |                      |
-|       |          |                                            | free the same proof finds the        |                      |
-|       |          |                                            | difference, so tiles 1 to 7 would    |                      |
-|       |          |                                            | show it.                             |                      |
+| MR-3  | low      | Sign-off mutant of the tile, drawn in tile | None. Tile 0 heads the chain and is  | mutant-proofs, tile- |
+|       |          | 0: the merge lets other output go in the   | proved equal to the mutant. The tile | merge, tile-merge-   |
+|       |          | second cycle of a chain add in flight.     | merge testbench drives one tile with | mutant               |
+|       |          | Every array testbench run passes with it.  | chain_head at 0 and holds a job's    |                      |
+|       |          |                                            | upstream word to the last cycle that |                      |
+|       |          |                                            | the interface allows (section 7.3 of |                      |
+|       |          |                                            | the interface). The mutant then      |                      |
+|       |          |                                            | sends the next job's upstream word   |                      |
+|       |          |                                            | ahead of the chain sum, and behind a |                      |
+|       |          |                                            | stalled output it drops a chain sum. |                      |
+|       |          |                                            | The RTL passes every case. In the    |                      |
+|       |          |                                            | array an upstream word comes at      |                      |
+|       |          |                                            | least 11 cycles earlier, so the      |                      |
+|       |          |                                            | array testbench cannot show it. The  |                      |
+|       |          |                                            | RTL is unchanged.                    |                      |
 +-------+----------+--------------------------------------------+--------------------------------------+----------------------+
 
 

@@ -441,6 +441,12 @@ exactly 2 cycles after the pins carry the request. A write takes effect on the
 context store before any term whose issue signals reach the pins 1 or more
 cycles after the write.
 
+A job's sums wait in the merge until the chain add on its upstream word
+starts, so that word must reach chain_in no later than 20 cycles after the next
+job's last issue signals reach the pins when that job reduces, and 17 cycles
+after when it collects. In the array the word arrives at least 11 cycles
+earlier. The tile merge testbench holds words up to these limits.
+
 rst_n must be low at the pins for at least 3 cycles. The tile registers it once,
 so chain_in_ready and chain_out_valid fall at the second clk edge after rst_n
 falls at the pins, and stay 0 while it is low.
