@@ -123,7 +123,7 @@ $(VIEW_TIMING)/rejects/abstract_slow.tsv: export TILE_LIB = $(TILE_VIEWS)/cgra_t
 check-view-timing: $(addprefix $(VIEW_TIMING)/,flat_slow.tsv flat_fast.tsv abstract_slow.tsv abstract_fast.tsv) \
                    $(VIEW_TIMING)/rejects/abstract_slow.tsv
 	python3 scripts/view_timing.py $(VIEW_TIMING) | tee $(VIEW_TIMING)/report.txt
-	cp $(VIEW_TIMING)/flat_slow.tsv $(VIEW_TIMING)/rejects/flat_slow.tsv
+	cp $(VIEW_TIMING)/flat_slow.tsv $(VIEW_TIMING)/flat_slow.references $(VIEW_TIMING)/rejects/
 	$(call rejects,python3 scripts/view_timing.py $(VIEW_TIMING)/rejects --corners slow,$(VIEW_TIMING)/rejects/report.txt)
 
 # ----------------------------------------------------------------------------

@@ -32,6 +32,13 @@ def read(path):
     return slacks
 
 
+def read_references(path):
+    if not path.is_file():
+        sys.exit(f"view timing: {path} does not exist\nFAIL")
+    with open(path) as handle:
+        return {row["clock"]: row["reference"] for row in csv.DictReader(handle, delimiter="\t")}
+
+
 # ----------------------------------------------------------------------------
 # Worst ports of the flat design and the view's slack on them
 # ----------------------------------------------------------------------------
@@ -44,6 +51,13 @@ for corner in arguments.corners:
     view = read(folder / f"abstract_{corner}.tsv")
     if not flat or not view:
         failures.append(f"{corner}: no timed port")
+    # Both models must time the same port budgets, counted from the same registers
+    flat_references = read_references(folder / f"flat_{corner}.references")
+    view_references = read_references(folder / f"abstract_{corner}.references")
+    for clock in sorted(set(flat_references) | set(view_references)):
+        if flat_references.get(clock) != view_references.get(clock):
+            failures.append(f"{corner}: the port budgets of {clock} count from {flat_references.get(clock) or 'no register'} "
+                            f"flat and from {view_references.get(clock) or 'no register'} through the view")
     for check in CHECKS:
         ports = sorted((slack, key) for key, slack in flat.items() if key[2] == check)
         if not ports:

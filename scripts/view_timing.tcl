@@ -56,8 +56,45 @@ if {$model eq "flat"} {
   }
 }
 
+# Top port budgets count from the register nearest the mean clock arrival
+# (at_mean_arrival). Through the view a tile is a macro and its registers are
+# no sinks, as in the top's flow and sign-off. Flat, the tiles' registers
+# would join the mean and move the launch of every budget (6 ps at SS), so
+# the flat session counts the top's registers only. Each session writes the
+# registers that it counts from, and view_timing.py holds them equal.
+set ::view_timing_tiles $tiles
+proc top_registers_only {args} {
+  set kept {}
+  foreach object [::view_timing_all_registers {*}$args] {
+    set name [get_full_name $object]
+    set inside 0
+    foreach tile $::view_timing_tiles {
+      if {[string first "$tile/" $name] == 0} { set inside 1; break }
+    }
+    if {!$inside} { lappend kept $object }
+  }
+  return $kept
+}
+if {$model eq "flat"} {
+  rename ::all_registers ::view_timing_all_registers
+  interp alias {} ::all_registers {} top_registers_only
+}
+
 set ::clock_tree_built 1
 read_sdc $sdc
+
+# Registers that the port budgets count from
+set references {}
+foreach clock [all_clocks] {
+  if {[$clock is_virtual]} continue
+  set words [at_mean_arrival $clock]
+  set at [lsearch -exact $words -reference_pin]
+  lappend references [list [get_name $clock] [expr {$at < 0 ? "" : [get_full_name [lindex $words $at+1]]}]]
+}
+if {$model eq "flat"} {
+  interp alias {} ::all_registers {}
+  rename ::view_timing_all_registers ::all_registers
+}
 
 # ----------------------------------------------------------------------------
 # Slack through each port
@@ -105,6 +142,13 @@ foreach tile $tiles {
     set pins [leaf_pins $tile $port [expr {$direction eq "input"}]]
     puts $handle [join [list $tile $port $direction [worst $pins max] [worst $pins min]] \t]
   }
+}
+close $handle
+
+set handle [open [file rootname $output].references w]
+puts $handle "clock\treference"
+foreach reference $references {
+  puts $handle [join $reference \t]
 }
 close $handle
 puts "view timing: $model $corner, [llength $tiles] tiles, written to $output"
