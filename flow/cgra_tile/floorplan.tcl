@@ -49,20 +49,13 @@ proc instance_area {block} {
 
 set cell_area [instance_area $block]
 
-# Taps stand at both ends of each row and every 50 um along it, alternating
-# between rows. The core is square at 62% with an even row count, so that a
-# copy flipped about x keeps its rails.
-set utilization  0.62
+# The outline was sized at RTL freeze from the synthesized cells, the scan
+# flops and the taps at 62%: 270 rows, a 72.9 um square core. Both speed
+# grades keep it, since the top's floorplan and the tile's limits are built
+# around it. An even row count lets a copy flipped about x keep its rails.
+set rows         270
 set tap_distance 25.0
-set tap_master   [[ord::get_db] findMaster $tap_cell]
-set tap_area     [expr {[$tap_master getWidth] * [$tap_master getHeight] / double($dbu * $dbu)}]
 
-set side [expr {sqrt($cell_area / $utilization)}]
-set taps_per_row [expr {2.0 + $side / (2.0 * $tap_distance)}]
-set rows_estimate [expr {$side / $row_height}]
-set side [expr {sqrt(($cell_area + $rows_estimate * $taps_per_row * $tap_area) / $utilization)}]
-
-set rows [expr {2 * round($side / $row_height / 2.0)}]
 set core [expr {$rows * $row_height}]
 set sites [expr {round($core / $site_width)}]
 
