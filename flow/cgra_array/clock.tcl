@@ -136,21 +136,24 @@ estimate_parasitics -placement
 # address and data registers at the fast corner. Their paths into the SRAM
 # are short and keep ample setup slack.
 source flow/lib/clock_arrivals.tcl
-set sram_lead 30.0
-foreach inst $srams {
-  set bank_name [regsub {\.u_sram.*} [$inst getName] {}]
-  set pattern "[string map {[ \\[ ] \\]} $bank_name].u_addr_gen.ram_*/CLK"
-  lassign [arrival_spread [get_pins $pattern] clk fast] least mean most count
-  if {$count == 0} {
-    error "clock: no address or data registers found for [$inst getName]"
-  }
-  set target [expr {$mean - $sram_lead}]
-  set sram_pin [get_pins "[string map {[ \\[ ] \\]} [$inst getName]]/clk"]
-  set input [[$block findInst "sram_clock_buffer_[lsearch $srams $inst]"] findITerm A]
+
+# Move a clock input up the tree, a level at a time, until the mean arrival
+# at its sinks is no later than its target at each corner that has one
+proc clock_ahead {input sinks targets} {
   set levels 0
   while {1} {
-    set arrival [pin_arrival $sram_pin clk fast]
-    if {$arrival <= $target || $levels >= 6} break
+    set late 0
+    foreach corner {fast slow} {
+      lassign [arrival_spread $sinks clk $corner] least mean most count
+      if {$count == 0} {
+        error "clock: [[$input getInst] getName] reaches no timed sink"
+      }
+      dict set arrivals $corner $mean
+      if {[dict exists $targets $corner] && $mean > [dict get $targets $corner]} {
+        set late 1
+      }
+    }
+    if {!$late || $levels >= 6} break
     set driver NULL
     foreach pin [[$input getNet] getITerms] {
       if {[$pin isOutputSignal]} {
@@ -162,8 +165,56 @@ foreach inst $srams {
     estimate_parasitics -placement
     incr levels
   }
+  list $levels [dict get $arrivals fast] [dict get $arrivals slow]
+}
+
+set sram_lead 30.0
+foreach inst $srams {
+  set bank_name [regsub {\.u_sram.*} [$inst getName] {}]
+  set pattern "[string map {[ \\[ ] \\]} $bank_name].u_addr_gen.ram_*/CLK"
+  set registers [get_pins $pattern]
+  if {![llength $registers]} {
+    error "clock: no address or data registers found for [$inst getName]"
+  }
+  lassign [arrival_spread $registers clk fast] least mean most count
+  set targets [dict create fast [expr {$mean - $sram_lead}]]
+  set sram_pin [get_pins "[string map {[ \\[ ] \\]} [$inst getName]]/clk"]
+  set input [[$block findInst "sram_clock_buffer_[lsearch $srams $inst]"] findITerm A]
+  lassign [clock_ahead $input $sram_pin $targets] levels fast slow
   puts [format "clock: %s at %.1f ps, %d levels up, its registers at %.1f ps (fast)" \
-    [$inst getName] $arrival $levels $mean]
+    [$inst getName] $fast $levels [expr {[dict get $targets fast] + $sram_lead}]]
+}
+
+# ----------------------------------------------------------------------------
+# Load port capture no later than the mean arrival
+# ----------------------------------------------------------------------------
+
+# The load port's inputs count from the mean clock arrival with a minimum
+# delay of 0, and the registers that capture them (the beat register and the
+# two stream slots) sit behind clock gates, a level or two below the ungated
+# registers. Clocked 10 to 25 ps after the mean they took about 600 hold
+# buffers, so each gate's clock input is moved up the tree until its
+# registers are clocked at least 10 ps before the mean at both corners.
+set port_lead 0.0
+set port_targets {}
+foreach corner {fast slow} {
+  lassign [arrival_spread [register_clock_pins clk] clk $corner] least mean most count
+  dict set port_targets $corner [expr {$mean - $port_lead}]
+}
+foreach {gate registers} {
+  u_load_port.u_beat_gate.u_icg                 u_load_port.beat_data*
+  {u_load_port.g_slot[0].u_slot_gate.u_icg}     {u_load_port.g_slot\[0\].slot_beat*}
+  {u_load_port.g_slot[1].u_slot_gate.u_icg}     {u_load_port.g_slot\[1\].slot_beat*}
+} {
+  set inst [$block findInst $gate]
+  set sinks [get_pins $registers/CLK]
+  if {$inst eq "NULL" || ![llength $sinks]} {
+    error "clock: load port gate $gate or its registers not found"
+  }
+  lassign [clock_ahead [$inst findITerm CLK] $sinks $port_targets] levels fast slow
+  puts [format "clock: %s registers at %.1f ps fast, %.1f ps slow, %d levels up (mean %.1f and %.1f)" \
+    $gate $fast $slow $levels [expr {[dict get $port_targets fast] + $port_lead}] \
+    [expr {[dict get $port_targets slow] + $port_lead}]]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -207,6 +258,7 @@ report_hold_classes $reports/clock_hold_tree.rpt 10
 repair_design
 repair_timing -setup -setup_margin 20
 report_hold_classes $reports/clock_hold_sized.rpt 10
+report_hold_examples $reports/clock_hold_examples.rpt 10 fast 3
 repair_timing -hold -hold_margin 10
 
 detailed_placement

@@ -22,6 +22,7 @@ proc hold_class {pin_name} {
   if {![string match */* $pin_name]} {
     return "output port"
   }
+  regsub -all {\\} $inst {} inst
   regsub {\..*} $inst {} unit
   regsub {\[.*} $unit {} unit
   regsub {\$.*} $unit {} unit
@@ -104,5 +105,23 @@ proc report_hold_classes {file limit} {
   close $handle
   set handle [open $file r]
   puts -nonewline [read $handle]
+  close $handle
+}
+
+# The worst few hold paths of each class at one corner, in full
+proc report_hold_examples {file limit corner count} {
+  set shown [dict create]
+  set handle [open $file w]
+  foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max $limit] {
+    set pin [$path_end pin]
+    set class [hold_class [get_full_name $pin]]
+    dict incr shown $class
+    if {[dict get $shown $class] > $count} continue
+    puts $handle "Class $class, example [dict get $shown $class]"
+    with_output_to_variable text \
+      [list report_checks -path_delay min -corner $corner -to $pin -fields {slew cap} -digits 1]
+    puts $handle $text
+  }
   close $handle
 }
