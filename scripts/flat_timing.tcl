@@ -205,6 +205,21 @@ puts "Worst paths"
 foreach line $ends { puts "  $line" }
 puts ""
 
+# ----------------------------------------------------------------------------
+# Worst paths through a tile pin, in full
+# ----------------------------------------------------------------------------
+
+# Every input pin of every tile, read at the leaf pins that it drives
+set tile_inputs [concat $chain_ports $neighbour_ports chain_out_ready $south_ports]
+set tile_loads {}
+foreach index [lsort -integer [dict keys $tiles]] {
+  lappend tile_loads {*}[port_loads [dict get $tiles $index] $tile_inputs]
+}
+foreach {side corner label} {max slow "setup at SS" min fast "hold at FF"} {
+  puts "Worst $label through a tile input pin"
+  report_checks -path_delay $side -scenes $corner -through $tile_loads -fields {fanout} -digits 1
+}
+
 foreach failure $failures { puts "FAIL  $failure" }
 if {[llength $failures]} {
   puts "FAIL"
