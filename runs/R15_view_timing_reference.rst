@@ -1,6 +1,6 @@
-=====================================================
-Tile view against flat timing at the scan_in pins
-=====================================================
+======================================================
+R15: tile view against flat timing at the scan_in pins
+======================================================
 
 R13 left ``make check-view-timing`` failing at SS. The tile's timing view
 gave 5.9 ps more hold slack and 6.1 ps less setup slack than flat timing at
