@@ -170,12 +170,15 @@ SRAM_LEF     := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 
 # The routed views are read as they stand in build/ and are never remade
 # here, so a stale or missing DEF shows up as an error rather than a rebuild.
+# Each grade draws pictures of its own.
+GRADE_NAME := $(if $(GRADE_SUFFIX),1$(comma)000 MHz,900 MHz)
 doc-images:
 	@mkdir -p $(TOP)/logs $(TILE)/logs
-	klayout -zz -rd def_file=$(TOP)/final/cgra_array.def -rd png_file=doc/images/cgra_array.png -rd width=640 \
+	klayout -zz -rd def_file=$(TOP)/final/cgra_array.def -rd png_file=doc/images/cgra_array$(GRADE_SUFFIX).png -rd width=640 \
 	  -rd lef_files="$(PICTURE_LEFS) $(TILE_VIEWS)/cgra_tile.lef $(SRAM_LEF)" \
 	  -r flow/lib/doc_picture.py > $(TOP)/logs/doc_image.log 2>&1 || (tail -5 $(TOP)/logs/doc_image.log; exit 1)
-	klayout -zz -rd def_file=$(TILE_FINAL)/cgra_tile.def -rd png_file=doc/images/cgra_tile.png -rd width=480 -rd registers=1 \
-	  -rd lef_files="$(PICTURE_LEFS)" \
+	klayout -zz -rd def_file=$(TILE_FINAL)/cgra_tile.def -rd netlist=$(TILE_FINAL)/cgra_tile.v \
+	  -rd png_file=doc/images/cgra_tile$(GRADE_SUFFIX).png -rd width=480 \
+	  -rd title="cgra_tile, $(GRADE_NAME) grade: cells by unit" -rd lef_files="$(PICTURE_LEFS)" \
 	  -r flow/lib/doc_picture.py > $(TILE)/logs/doc_image.log 2>&1 || (tail -5 $(TILE)/logs/doc_image.log; exit 1)
 	@tail -qn1 $(TOP)/logs/doc_image.log $(TILE)/logs/doc_image.log

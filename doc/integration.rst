@@ -142,7 +142,7 @@ scan_in (in), scan_out                          clk       500     4,000   500   
 ==============================================  ========  ======  ======  =======  ======
 
 The period of clk is 1,111 ps and that of axi_clk 2,222 ps in func, capture and
-mbist, and both are 10 ns in shift, so the budgets of shift leave far more time
+mbist (1,000 ps and 2,000 ps in the 1,000 MHz grade), and both are 10 ns in shift, so the budgets of shift leave far more time
 inside. jtag_tdo changes on the falling edge of jtag_tck. rst_n and axi_rst_n
 must reach the array within one clk period (10 ns in shift), and jtag_trst_n
 within one jtag_tck period, with no hold requirement. test_mode and scan_en are
@@ -272,7 +272,8 @@ scan_out          strobed from 6 ns after each        not strobed
 scan_en is held constant in every mode's constraints, so its transitions are
 not timed. It is changed with the clocks stopped, at least one shift period
 before the next rising edge. The capture mode is timed at the functional
-clocks, 1.111 ns for clk and 2.222 ns for axi_clk. A pattern shifts in as
+clocks, 1.111 ns for clk and 2.222 ns for axi_clk (1.000 ns and 2.000 ns in the
+1,000 MHz grade). A pattern shifts in as
 many cycles as the longest chain has flops. The first bit out of a chain,
 that of its last flop, appears at scan_out before the first shift edge.
 
@@ -314,7 +315,7 @@ arrays each array's TAP is chained or selected like any other 1149.1 device.
 ------------------
 
 MBIST runs in func conditions: test_mode and scan_en at 0, clk at up to
-900 MHz, axi_clk at half of it, and rst_n and axi_rst_n released for at least
+900 MHz (1,000 MHz in that grade), axi_clk at half of it, and rst_n and axi_rst_n released for at least
 32 clk cycles, as in the netlist MBIST bench. A run waits until no job or bank
 load is queued or running. Table 11 gives the jtag_tck
 cycles that start March C- on all eight SRAMs from Test-Logic-Reset, which
@@ -348,7 +349,7 @@ Cycle  TMS  TDI  State               Action at the edge
 The request crosses into clk through a two-flop synchronizer. The run starts
 at the second clk edge after the edge at which the first stage samples the
 request, performs 2,560 operations and sets done at the 2,565th edge after
-that first edge, which is 2.85 us at 900 MHz. The MBIST_STATUS synchronizers
+that first edge, which is 2.85 us at 900 MHz and 2.57 us at 1,000 MHz. The MBIST_STATUS synchronizers
 take two more jtag_tck edges. With clk at 900 MHz and jtag_tck at 20 ns, the
 tester stays in Run-Test/Idle for at least 145 jtag_tck cycles after cycle 17
 before it reads the status, or polls the status until done is 1.

@@ -362,53 +362,53 @@ bank word at 0, and an aborted run leaves the banks undefined.
 
 Table 13 lists the tile ports by edge. Every output comes from a register, and
 every input is registered at the tile edge except those noted in the table.
-The budget is the input or output delay in the tile's constraints, derived in
-sections 8.2 and 8.3 of the specification. Link ports also have a minimum delay
+The budget is the input or output delay in the tile's constraints for each
+speed grade, derived in sections 8.2 and 8.3 of the specification. Link ports also have a minimum delay
 of -30 ps, and every other port a minimum of 0. Link outputs drive 25 fF and
 the other outputs 10 fF.
 
 Table 13. cgra_tile ports
 
-===============  ===  =====  =====  ======  ======  ==============================================
-Port             Dir  Width  Edge   Clock   Budget  Notes
-===============  ===  =====  =====  ======  ======  ==============================================
-chain_in_valid   in   1      west   clk     531 ps
-chain_in_last    in   1      west   clk     531 ps
-chain_in_data    in   32     west   clk     531 ps
-chain_in_flags   in   3      west   clk     531 ps
-chain_in_ready   out  1      west   clk     831 ps
-nbr_in_valid     in   1      west   clk     531 ps  not registered at the edge
-nbr_in_data      in   32     west   clk     531 ps  not registered, goes through the switchbox
-chain_out_valid  out  1      east   clk     831 ps
-chain_out_last   out  1      east   clk     831 ps
-chain_out_data   out  32     east   clk     831 ps
-chain_out_flags  out  3      east   clk     831 ps
-chain_out_ready  in   1      east   clk     531 ps  not registered, drives the skid buffer's pop
-nbr_out_valid    out  1      east   clk     831 ps  set once PE1 has loaded a term since reset
-nbr_out_data     out  32     east   clk     831 ps  PE1's forward register (raw A)
+===============  ===  =====  =====  ======  =======  =========  ==============================================
+Port             Dir  Width  Edge   Clock   900 MHz  1,000 MHz  Notes
+===============  ===  =====  =====  ======  =======  =========  ==============================================
+chain_in_valid   in   1      west   clk     531 ps   470 ps
+chain_in_last    in   1      west   clk     531 ps   470 ps
+chain_in_data    in   32     west   clk     531 ps   470 ps
+chain_in_flags   in   3      west   clk     531 ps   470 ps
+chain_in_ready   out  1      west   clk     831 ps   720 ps
+nbr_in_valid     in   1      west   clk     531 ps   470 ps     not registered at the edge
+nbr_in_data      in   32     west   clk     531 ps   470 ps     not registered, goes through the switchbox
+chain_out_valid  out  1      east   clk     831 ps   720 ps
+chain_out_last   out  1      east   clk     831 ps   720 ps
+chain_out_data   out  32     east   clk     831 ps   720 ps
+chain_out_flags  out  3      east   clk     831 ps   720 ps
+chain_out_ready  in   1      east   clk     531 ps   470 ps     not registered, drives the skid buffer's pop
+nbr_out_valid    out  1      east   clk     831 ps   720 ps     set once PE1 has loaded a term since reset
+nbr_out_data     out  32     east   clk     831 ps   720 ps     PE1's forward register (raw A)
 clk              in   1      south
-rst_n            in   1      south  clk     555 ps  synchronous, active low
-chain_head       in   1      south  static  555 ps  1 on tile 0, 0 elsewhere
-bank_data        in   64     south  clk     555 ps  operands of the term issued a cycle earlier
-bcast_data       in   32     south  clk     555 ps  as bank_data
-issue_valid      in   1      south  clk     555 ps  0 is a bubble
-issue_first      in   1      south  clk     555 ps  term 0
-issue_last       in   1      south  clk     555 ps  term n-1
-issue_context    in   4      south  clk     555 ps  context index of the job
-issue_mode       in   2      south  clk     555 ps  [0] merge mode, [1] job tag, not read
-issue_count      in   9      south  clk     555 ps  n, stable over all terms of the job
-cfg_valid        in   1      south  clk     555 ps
-cfg_write        in   1      south  clk     555 ps
-cfg_addr         in   8      south  clk     555 ps  tile cfg word address
-cfg_wdata        in   32     south  clk     555 ps
-cfg_rdata        out  32     south  clk     555 ps  0 unless cfg_rvalid
-cfg_rvalid       out  1      south  clk     555 ps
-status_flags     out  3      south  clk     555 ps  the FLAGS register
-test_mode        in   1      south  static  100 ps  held by case analysis, not read
-scan_en          in   1      south  clk     100 ps  not registered, test enable of the clock gates
-scan_in          in   2      south  clk     100 ps  not read in RTL, connected by the scan stitch
-scan_out         out  2      south  clk     100 ps  0 in RTL, driven by the scan stitch
-===============  ===  =====  =====  ======  ======  ==============================================
+rst_n            in   1      south  clk     555 ps   500 ps     synchronous, active low
+chain_head       in   1      south  static  555 ps   500 ps     1 on tile 0, 0 elsewhere
+bank_data        in   64     south  clk     555 ps   500 ps     operands of the term issued a cycle earlier
+bcast_data       in   32     south  clk     555 ps   500 ps     as bank_data
+issue_valid      in   1      south  clk     555 ps   500 ps     0 is a bubble
+issue_first      in   1      south  clk     555 ps   500 ps     term 0
+issue_last       in   1      south  clk     555 ps   500 ps     term n-1
+issue_context    in   4      south  clk     555 ps   500 ps     context index of the job
+issue_mode       in   2      south  clk     555 ps   500 ps     [0] merge mode, [1] job tag, not read
+issue_count      in   9      south  clk     555 ps   500 ps     n, stable over all terms of the job
+cfg_valid        in   1      south  clk     555 ps   500 ps
+cfg_write        in   1      south  clk     555 ps   500 ps
+cfg_addr         in   8      south  clk     555 ps   500 ps     tile cfg word address
+cfg_wdata        in   32     south  clk     555 ps   500 ps
+cfg_rdata        out  32     south  clk     555 ps   500 ps     0 unless cfg_rvalid
+cfg_rvalid       out  1      south  clk     555 ps   500 ps
+status_flags     out  3      south  clk     555 ps   500 ps     the FLAGS register
+test_mode        in   1      south  static  100 ps   100 ps     held by case analysis, not read
+scan_en          in   1      south  clk     100 ps   100 ps     not registered, test enable of the clock gates
+scan_in          in   2      south  clk     100 ps   100 ps     not read in RTL, connected by the scan stitch
+scan_out         out  2      south  clk     100 ps   100 ps     0 in RTL, driven by the scan stitch
+===============  ===  =====  =====  ======  =======  =========  ==============================================
 
 Scan ports take 4 ns instead of 100 ps in shift mode.
 

@@ -18,7 +18,8 @@ An AXI4-Lite port configures the array and queues its work, and an IEEE 1149.1
 TAP starts memory BIST and reads its result.
 
 The target is ASAP7 at 900 MHz at the slow corner (SS, 0.63 V, 100 C), with hold
-closed at FF as well. Ports, registers and the outcomes of colliding requests
+closed at FF as well. A second speed grade of the same design runs clk at
+1,000 MHz, with the same RTL, outline, modes and ports. Ports, registers and the outcomes of colliding requests
 are specified in the interface document, and integration in the integration
 notes.
 
@@ -466,7 +467,8 @@ Terms   Cycles between last terms   FMAs per cycle
 5.1 Clocks
 ----------
 
-Table 12 lists the clocks.
+Table 12 lists the clocks. The 1,000 MHz grade runs clk at 1.000 ns and
+axi_clk at 2.000 ns, and jtag_tck as here.
 
 Table 12. Clocks
 
@@ -629,30 +631,31 @@ no power figures.
 8.2 Tile-to-tile links
 ----------------------
 
-A link has one cycle less 30 ps of setup uncertainty, 1,111 - 30 = 1,081 ps.
-Table 17 splits it into segments. The timer applies the 5% derate to the delay
+A link has one cycle less 30 ps of setup uncertainty, 1,111 - 30 = 1,081 ps at
+900 MHz and 1,000 - 30 = 970 ps at 1,000 MHz. Table 17 splits it into segments. The timer applies the 5% derate to the delay
 of each segment, so every share is a derated delay.
 
 Table 17. Link budget
 
-===========================================================  ==========
-Segment                                                      Budget
-===========================================================  ==========
-source clock pin to output pin, at a 25 fF load              250 ps
-channel (10 um)                                              60 ps
-or corridor (about 75 um, with repeaters)                    150 ps
-input pin to destination register, through the switchbox     550 ps
-===========================================================  ==========
+===========================================================  ========  =========
+Segment                                                      900 MHz   1,000 MHz
+===========================================================  ========  =========
+source clock pin to output pin, at a 25 fF load              250 ps    230 ps
+channel (10 um)                                              60 ps     60 ps
+or corridor (about 75 um, with repeaters)                    150 ps    150 ps
+input pin to destination register, through the switchbox     550 ps    500 ps
+left for skew and derates, through the corridor              131 ps    90 ps
+===========================================================  ========  =========
 
-The worst link, through the corridor, takes 950 ps and leaves 131 ps for 20 ps
-of skew between tile clock pins and for the derate on the tiles' own clock
-trees. The tile's constraints take the period less the setup uncertainty less
-the inside share. Link inputs get an input delay of 1,111 - 30 - 550 = 531 ps,
-and link outputs an output delay of 1,111 - 30 - 250 = 831 ps, so an output
-must be valid 250 ps after the clock edge. The input delay holds the inside of
-the tile to its own share, rather than to the 681 ps that the source and the
-corridor leave, so that the link keeps its margin. The ready signals run the
-other way and take the same budgets.
+The left-over covers 20 ps of skew between tile clock pins and the derate on
+the tiles' own clock trees. The tile's constraints take the period less the
+setup uncertainty less the inside share. At 900 MHz, link inputs get an input
+delay of 1,111 - 30 - 550 = 531 ps, and link outputs an output delay of
+1,111 - 30 - 250 = 831 ps, so an output must be valid 250 ps after the clock
+edge. At 1,000 MHz they get 1,000 - 30 - 500 = 470 ps and 1,000 - 30 - 230 =
+720 ps. The input delay holds the inside of the tile to its own share, rather
+than to what the source and the corridor leave, so that the link keeps its
+margin. The ready signals run the other way and take the same budgets.
 
 8.3 Hold and clock pins
 -----------------------
