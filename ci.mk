@@ -3,7 +3,7 @@
 # ============================================================================
 
 .PHONY: ci ci-quick ci-model ci-docs ci-gate-tile ci-signoff-tile ci-signoff-array \
-        ci-early-tile ci-early-array
+        ci-early-tile ci-early-array ci-grade-1000
 
 CI_OUT   := build/signoff/ci
 CI_CORES ?= 5
@@ -50,6 +50,12 @@ ci-signoff-array:
 ci-signoff-tile:
 	signoff run signoff/cgra_tile.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/cgra_tile -j $(CI_CORES)
 
+# The 1,000 MHz grade's configurations and design files, which share the
+# bench and RTL of the 900 MHz grade
+ci-grade-1000:
+	signoff run signoff/cgra_tile_1000.toml --only lock,design --out $(CI_OUT)/cgra_tile_1000 -j 2
+	signoff run signoff/cgra_array_1000.toml --only lock,design --out $(CI_OUT)/cgra_array_1000 -j 2
+
 ci-early-tile: $(TILE)/gplace.odb
 	signoff run signoff/cgra_tile.toml --early $(TILE)/gplace.def --out $(CI_OUT)/cgra_tile.early -j 2
 
@@ -64,4 +70,4 @@ ci-quick: ci-model ci-docs ci-tile ci-gate-tile ci-equiv mutant-proofs mutant-pr
           tile-merge tile-merge-mutant
 
 ci: ci-quick
-	$(MAKE) -j 4 --output-sync=target ci-signoff-array ci-signoff-tile ci-early-tile ci-early-array
+	$(MAKE) -j 4 --output-sync=target ci-signoff-array ci-signoff-tile ci-early-tile ci-early-array ci-grade-1000
