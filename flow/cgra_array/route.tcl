@@ -34,7 +34,10 @@ report_worst_slack -min -digits 1
 # estimated, so axi_clk is balanced against it again here
 global_route -start_incremental
 balance_axi_clock {estimate_parasitics -global_routing}
+# Freeing SLVT frees its barred sizes and cells too, so the common list is
+# barred again
 unset_dont_use $slvt_cells
+set_dont_use $dont_use_cells
 repair_timing -setup -setup_margin 10
 set_dont_use $slvt_cells
 repair_timing -hold -hold_margin 10

@@ -48,6 +48,7 @@ set setup_margin 10
 repair_timing -setup -setup_margin $setup_margin
 if {[sta::worst_slack -max] < $setup_margin} {
   unset_dont_use $slvt_cells
+  set_dont_use $dont_use_cells
   repair_timing -setup -setup_margin $setup_margin
   set_dont_use $slvt_cells
 }

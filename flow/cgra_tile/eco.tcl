@@ -78,6 +78,7 @@ if {$failing} {
   repair_timing -setup
   if {[sta::worst_slack -max] < 0} {
     unset_dont_use $slvt_cells
+    set_dont_use $dont_use_cells
     repair_timing -setup
     set_dont_use $slvt_cells
   }
