@@ -6,7 +6,8 @@ read_db $::env(BUILD)/final.odb
 set block [ord::get_db_block]
 
 # Parity of the inverters between a net and a pin or port that it reaches
-# through buffers and inverters alone, or -1 where it does not reach it
+# through buffers (delay buffers too) and inverters alone, or -1 where it
+# does not reach it
 proc reaches {net target} {
   set visited {}
   set pending [list [list $net 0]]
@@ -26,7 +27,7 @@ proc reaches {net target} {
         return $parity
       }
       set cell [[[$pin getInst] getMaster] getName]
-      if {[string match BUF* $cell] || [string match INV* $cell]} {
+      if {[string match BUF* $cell] || [string match HB* $cell] || [string match INV* $cell]} {
         set output [[[$pin getInst] findITerm Y] getNet]
         if {$output ne "NULL"} {
           lappend pending [list $output [expr {[string match INV* $cell] ? !$parity : $parity}]]
