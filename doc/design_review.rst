@@ -193,7 +193,8 @@ Table 1. Review findings
 
 Once the tile was signed off and the top had been through its first whole
 sign-off run (R09), the layout, its constraints and its checks were read
-again. Table 2 lists what was found and what became of it.
+again, and once more for the 1,000 MHz grade. Table 2 lists what was found
+and what became of it.
 
 Table 2. Closure findings
 
@@ -241,6 +242,35 @@ Table 2. Closure findings
 |       |                                            | The tile view's hold at its scan_in pins   |               |
 |       |                                            | is 0.9 ps past its own check and open.     |               |
 +-------+--------------------------------------------+--------------------------------------------+---------------+
+| CL-8  | The tile's timing view read up to 5.9 ps   | Fixed in the check. The flat session       | R15, R18, R19 |
+|       | more hold slack than flat timing at the 16 | counted the top's port budgets from a tile |               |
+|       | scan_in pins at SS, past the 5 ps that the | register, the view session from a top      |               |
+|       | view check allows.                         | register, 6 ps apart. Both now count from  |               |
+|       |                                            | the top's registers, as the top's sign-off |               |
+|       |                                            | does, and the check fails if they differ.  |               |
+|       |                                            | The view was within 0.3 ps.                |               |
++-------+--------------------------------------------+--------------------------------------------+---------------+
+| CL-9  | Freeing SLVT for setup repair freed the    | Fixed. The common list is barred again     | R18, R19      |
+|       | barred sizes and cells as well (R13's top  | whenever SLVT is freed, and the scan check |               |
+|       | held SDFHx2 in SLVT, and the first 1,000   | follows delay buffers.                     |               |
+|       | MHz top HB1xp67 and xp sizes), and the     |                                            |               |
+|       | scan check did not follow chains through a |                                            |               |
+|       | delay buffer.                              |                                            |               |
++-------+--------------------------------------------+--------------------------------------------+---------------+
+| CL-10 | Sized from its netlist, the 1,000 MHz      | Fixed. The outline is frozen at 270 rows   | R16, R19      |
+|       | tile's outline grew to 272 rows and 5,715  | for both grades. The 1,000 MHz tile is     |               |
+|       | um2, over its 5,700 um2 bound and off the  | 62.6% full at the floorplan.               |               |
+|       | top's floorplan.                           |                                            |               |
++-------+--------------------------------------------+--------------------------------------------+---------------+
+| CL-11 | 614 of the top's hold buffers padded the   | Fixed at the cause within what the budget  | R17, R18      |
+|       | load port's inputs, whose capture          | allows. The three capture gates are        |               |
+|       | registers were clocked after the mean      | clocked no later than the mean. 435        |               |
+|       | arrival that the 0 ps minimum input delay  | buffers remain on the port at 900 MHz, set |               |
+|       | counts from.                               | by the derate spread between the           |               |
+|       |                                            | reference's early and the capture's late   |               |
+|       |                                            | arrival. Earlier capture moved the buffers |               |
+|       |                                            | to the next stage.                         |               |
++-------+--------------------------------------------+--------------------------------------------+---------------+
 
 
 3 Runs named in the tables
@@ -268,6 +298,9 @@ mutant-proofs                           proofs that each surviving mutant, in a 
                                         tests/mutants, gives the same outputs as the RTL where they are read
 mutant-proofs-negative                  the same proofs on a mutant that the adder shows and on the merge with
                                         chain_head free, each of which must end in a difference
+tile-merge, tile-merge-mutant           the tile merge testbench on one tile with chain_head at 0, on the RTL and
+                                        with the merge_quiet mutant, which it must reject
+R15 to R19                              the run records in runs/
 ======================================  ==========================================================================
 
 In the stalls run, a dropped load beat puts a bubble at each offset from 0 to 4

@@ -3,19 +3,36 @@ cgra_array,bench_fmas_per_cycle,16
 cgra_array,bench_reduction_cycles,325
 cgra_array,bench_sustained_end_ns,2786.4
 cgra_array,bench_sustained_start_ns,1648.7
-cgra_array,cell_area_um2,3350.32
+cgra_array,cell_area_um2,3335.98
 cgra_array,core_area_um2,75214.1
 cgra_array,die_area_um2,76443.5
 cgra_array,excepted_endpoints,4820
 cgra_array,exceptions,11
-cgra_array,hold_slack_ns,0.008646
+cgra_array,hold_slack_ns,0.008696
 cgra_array,max_delays_ns,31.111
 cgra_array,period_ns,1.111
-cgra_array,power_mw,117.09
-cgra_array,setup_slack_ns,0.136801
+cgra_array,power_mw,117.064
+cgra_array,setup_slack_ns,0.086642
 cgra_array,synth_cells,15138
 cgra_array,timed_endpoints,56258
-cgra_array,wire_length_um,332723
+cgra_array,wire_length_um,332309
+cgra_array_1000,bench_fmas_per_cycle,16
+cgra_array_1000,bench_reduction_cycles,325
+cgra_array_1000,bench_sustained_end_ns,2508
+cgra_array_1000,bench_sustained_start_ns,1484
+cgra_array_1000,cell_area_um2,3380.75
+cgra_array_1000,core_area_um2,75214.1
+cgra_array_1000,die_area_um2,76443.5
+cgra_array_1000,excepted_endpoints,4820
+cgra_array_1000,exceptions,11
+cgra_array_1000,hold_slack_ns,0.007014
+cgra_array_1000,max_delays_ns,31
+cgra_array_1000,period_ns,1
+cgra_array_1000,power_mw,128.361
+cgra_array_1000,setup_slack_ns,0.045995
+cgra_array_1000,synth_cells,15113
+cgra_array_1000,timed_endpoints,56266
+cgra_array_1000,wire_length_um,337827
 cgra_tile,bench_fmas_per_cycle,16
 cgra_tile,bench_reduction_cycles,325
 cgra_tile,bench_sustained_end_ns,2786.4
@@ -32,3 +49,19 @@ cgra_tile,setup_slack_ns,0.054106
 cgra_tile,synth_cells,20670
 cgra_tile,timed_endpoints,24789
 cgra_tile,wire_length_um,121328
+cgra_tile_1000,bench_fmas_per_cycle,16
+cgra_tile_1000,bench_reduction_cycles,325
+cgra_tile_1000,bench_sustained_end_ns,2508
+cgra_tile_1000,bench_sustained_start_ns,1484
+cgra_tile_1000,cell_area_um2,3561.57
+cgra_tile_1000,core_area_um2,5314.41
+cgra_tile_1000,die_area_um2,5634
+cgra_tile_1000,excepted_endpoints,0
+cgra_tile_1000,exceptions,2
+cgra_tile_1000,hold_slack_ns,0.009157
+cgra_tile_1000,period_ns,1
+cgra_tile_1000,power_mw,9.14464
+cgra_tile_1000,setup_slack_ns,0.034495
+cgra_tile_1000,synth_cells,21149
+cgra_tile_1000,timed_endpoints,24789
+cgra_tile_1000,wire_length_um,122708
