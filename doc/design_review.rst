@@ -300,7 +300,7 @@ mutant-proofs-negative                  the same proofs on a mutant that the add
                                         chain_head free, each of which must end in a difference
 tile-merge, tile-merge-mutant           the tile merge testbench on one tile with chain_head at 0, on the RTL and
                                         with the merge_quiet mutant, which it must reject
-R15 to R19                              the run records in runs/
+R15 to R20                              the run records in runs/
 ======================================  ==========================================================================
 
 In the stalls run, a dropped load beat puts a bubble at each offset from 0 to 4

@@ -155,7 +155,7 @@ static in every mode.
 The array has one supply, VDD and VSS, and no power domains. Its supply
 enters through bumps that land on its M9 straps, which feed the grid below
 them. VDD and VSS bumps alternate in both directions on a 50 um pitch, with pads 16 um wide. The
-die of 357.48 by 213.84 um (R13) carries 7 by 4 bumps, the first a VDD bump at
+die of 357.48 by 213.84 um (both grades) carries 7 by 4 bumps, the first a VDD bump at
 (28.74, 31.92) um from the lower left corner, and the processor's bump pattern
 must land on them. Table 6 gives the grid.
 
@@ -180,17 +180,17 @@ budget is shared as in Table 7.
 
 Table 7. IR drop budget at the workload's power
 
-==============  ==========  ==============  ======
-Level           Budget      Measured        Run
-==============  ==========  ==============  ======
-cgra_tile       0.5%        0.29%           R13
-cgra_array      1.8%        1.31%           R13
+==============  ==========  ===============  =================
+Level           Budget      900 MHz, R18     1,000 MHz, R19
+==============  ==========  ===============  =================
+cgra_tile       0.5%        0.29%            0.29%
+cgra_array      1.8%        1.31%            1.40%
 reserve         0.1%
-both, at 1.25x  3%          2.00%           R13
-==============  ==========  ==============  ======
+both, at 1.25x  3%          2.00%            2.11%
+==============  ==========  ===============  =================
 
-The workload draws 117.1 mW (R13), of which the eight tiles and eight SRAMs
-take 109.4 mW. Each SRAM counts as 3 mW, an estimate, since the abstract model
+The workload draws 117.1 mW at 900 MHz (R18) and 128.4 mW at 1,000 MHz
+(R19), of which the eight tiles and eight SRAMs take most. Each SRAM counts as 3 mW, an estimate, since the abstract model
 carries no power figures.
 
 
@@ -406,56 +406,44 @@ in its layout, must lie on their own straps. Both abstracts pass (run R10).
 The tile's timing view was checked against flat timing of the array in func
 mode. At each tile port the worst slack through the view is compared with
 the worst flat slack, and the view must never promise more than 5 ps beyond
-flat timing. Table 13 gives the three worst ports for each check at SS and FF
-(run R13). Over all 2,599 timed ports the view was between 6.1 ps more
-pessimistic and 5.9 ps more optimistic than flat timing. The check fails at
-SS on hold at the 16 scan_in pins, where the view gives 5.9 ps more
-slack than flat timing and flat hold slack is 91 ps or more. There the
-chains enter each tile straight from a port's input buffer, and the view
-gives the same pins about 6 ps less setup slack, so the data arrives later
-through the view than through the flat netlist. The cause inside the timing
-model was not found, and this miss is open.
+flat timing. Both sessions count the top's port budgets from the same
+register, one of the top's own, as the top's sign-off does (R15). Table 13
+gives the range over all 2,599 timed ports in each grade.
 
-Table 13. Tile view against flat timing on the worst ports, ps
+Table 13. Tile view minus flat timing over all tile ports, ps
 
-=======  ======  =====================================  =======  =======  ==========
-Corner   Check   Port                                   Flat     View     View-flat
-=======  ======  =====================================  =======  =======  ==========
-SS       setup   g_tile[3].u_tile/scan_in[1]            154.1    148.0    -6.1
-SS       setup   g_tile[4].u_tile/scan_in[0]            164.0    157.9    -6.1
-SS       setup   g_tile[5].u_tile/scan_in[0]            175.6    169.4    -6.1
-SS       hold    g_tile[7].u_tile/scan_in[1]            114.0    119.9    +5.9
-SS       hold    g_tile[7].u_tile/chain_out_last        69.7     69.8     +0.1
-SS       hold    g_tile[4].u_tile/cfg_rdata[3]          76.8     76.9     +0.1
-FF       setup   g_tile[3].u_tile/scan_in[1]            320.1    318.3    -1.7
-FF       setup   g_tile[4].u_tile/scan_in[0]            339.0    337.2    -1.7
-FF       setup   g_tile[6].u_tile/scan_out[0]           342.3    341.8    -0.5
-FF       hold    g_tile[7].u_tile/chain_out_data[2]     33.9     33.9     -0.0
-FF       hold    g_tile[3].u_tile/cfg_rdata[3]          34.5     34.7     +0.2
-FF       hold    g_tile[3].u_tile/cfg_rdata[8]          35.8     36.1     +0.2
-=======  ======  =====================================  =======  =======  ==========
+=======  ======  ===============  =================
+Corner   Check   900 MHz, R18     1,000 MHz, R19
+=======  ======  ===============  =================
+SS       setup   -1.3 to +0.2     -1.7 to +0.0
+SS       hold    -0.2 to +0.7     -0.1 to +1.2
+FF       setup   -0.6 to +0.7     -0.6 to +0.6
+FF       hold    -0.8 to +0.3     -0.5 to +0.3
+=======  ======  ===============  =================
 
 
 9 Open items and estimates
 ==========================
 
-Both levels are signed off (R13) and pass the release bars (R14). Table 14
-lists what is open or rests on an estimate.
+Both levels are signed off in both speed grades (R18, R19) and pass the
+release bars (R20). Table 14 lists what rests on an estimate or stays as
+it is.
 
 Table 14. Open items and estimates
 
 ===============================  ==========================================================================
 Item                             State
 ===============================  ==========================================================================
-Tile view at scan_in             The tile's timing view gives 5.9 ps more hold slack than flat timing at SS
-                                 at the 16 scan_in pins, against the 5 ps that the view check allows. Flat
-                                 hold slack there is 91 ps or more (R13, section 8).
 SRAM model                       The SRAM is the kit's abstract model. Its timing has a typical view only,
                                  which every corner reads with twice the derate, so every SRAM path and the
                                  array's timing views are estimates. Its GDS cell is empty.
 SRAM power                       3 mW for each SRAM, an estimate, in the power and IR drop figures.
 IDCODE                           The manufacturer field is 0 and must be set at integration.
-Hold buffers                     1,752 remain in the array (R12), set by the 30 ps port skew between clk
-                                 and axi_clk and by the load port's minimum input delay of 0.
+Hold buffers                     1,622 remain in the array at 900 MHz and 1,507 at 1,000 MHz (R18, R19),
+                                 set by the 30 ps port skew between clk and axi_clk, by the load port's
+                                 minimum input delay of 0 against the derate spread of the tree, and by the
+                                 10 ps repair margin on transfers with no logic between registers (R17).
+Flat hold at 1,000 MHz           +0.8 ps at FF on the load port's inputs in flat timing, against +7.0 ps in
+                                 the top's sign-off (R19).
 Antenna                          Not checked, because the kit has no antenna rules.
 ===============================  ==========================================================================

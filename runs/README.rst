@@ -6,7 +6,9 @@ Every run that decided something is listed in Table 1, newest last, with a
 record of its own beside this file. Timing is at the SS corner (0.63 V,
 100 C) with 5% derate and 30 ps setup uncertainty, and before the clock tree
 it uses ideal clocks and placement parasitics. Hold before the clock tree is
-listed for information only.
+listed for information only. Runs of the 1,000 MHz grade are timed at
+1.000 ns. Where a row covers both levels, WNS is the worse of the two and
+hold is the top's.
 
 .. table:: Table 1. Runs
 
@@ -27,4 +29,10 @@ listed for information only.
    R12   cgra_array  f2a9ca7      routed    +153.5      0         +9.2       0         0      3,350
    R13   both        59cff04      PASS      +54.1       0         +8.6       0         0      see record
    R14   both        fb1e793      release   +54.1       0         +8.6       0         0      see record
+   R15   both        0cd3998      checks    n/a         n/a       n/a        n/a       n/a    n/a
+   R16   tile, 1000  0cd3998      placed    +20.1       0         n/a        n/a       n/a    see record
+   R17   top, 1000   6a4166e      clock     see record  n/a       n/a        n/a       n/a    n/a
+   R18   both, 900   ff45c52      PASS      +54.1       0         +8.7       0         0      see record
+   R19   both, 1000  ff45c52      PASS      +34.5       0         +7.0       0         0      see record
+   R20   all four    6fb909d      release   +34.5       0         +7.0       0         0      see record
    ====  ==========  ===========  ========  ==========  ========  =========  ========  =====  ===========
