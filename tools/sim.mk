@@ -8,7 +8,7 @@ SIM_ARGS       ?=
 
 TOP ?= build/cgra_array
 
-.PHONY: scan-tile scan-top xcheck-tile xcheck-top mbist-netlist
+.PHONY: scan-tile scan-top xcheck-tile xcheck-top mbist-netlist eco-bench-rtl eco-bench-netlist
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -124,7 +124,7 @@ mbist-netlist: $(SIM_CELLS) $(filter $(TOP_DATABASE_NETLIST),$(TOP_SIM_NETLIST))
 # ----------------------------------------------------------------------------
 
 # Built as a program, which check-targets runs with its own cycle limit
-LATENCY_BENCH := build/checks$(GRADE_SUFFIX)/latency/Vlatency_tb
+LATENCY_BENCH := build/checks$(GRADE_SUFFIX)$(ECO_SUFFIX)/latency/Vlatency_tb
 
 $(LATENCY_BENCH): $(TOP_RTL) tb/fakeram_256x64.v tb/cells/asap7_cells.v tests/latency/latency_tb.sv
 	@mkdir -p $(@D)
@@ -181,3 +181,35 @@ tile-merge-mutant:
 	grep -Eq '^PASS cycle [0-9]+: RC d=-19 ' $$log || { echo "the array-like scenario did not pass"; ok=0; }; \
 	if [ $$ok = 1 ]; then echo "merge_quiet rejected by the tile merge bench"; echo "1 passed, 0 failed"; \
 	else echo "merge_quiet was not rejected as expected, see $$log"; echo "0 passed, 1 failed"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# The ECO's runs of the patched bench, on the patched RTL and the final netlist
+# ----------------------------------------------------------------------------
+
+# Each run passes on its last line, BENCH PASS. The stuck-bit runs use the
+# patched bench's copy of the SRAM model, which the sign-off bench does not.
+ECO_BENCH      := $(ECO_SOURCES)/tb/cgra_tb_fp.sv $(ECO_SOURCES)/tb/cgra_array_tb.sv
+ECO_SRAM_MODEL := $(ECO_SOURCES)/tb/fakeram_256x64.v
+ECO_BENCH_RUNS ?= mbist_cpu mbist_meet mbist_cpu+stuck_bank=3 mbist mbist+stuck_bank=6 axi resets
+ECO_RTL_FILES   = $(BASE_RTL:%=$(ECO_SOURCES)/%) tb/cells/asap7_cells.v
+ECO_SIM        := build/checks$(GRADE_SUFFIX)_eco/bench
+
+# $(call eco_bench,label,design files)
+define eco_bench
+	@status=0; for run in $(ECO_BENCH_RUNS); do \
+	  folder=$(ECO_SIM)/$(1)/$$run; mkdir -p $$folder; ln -sfn $(CURDIR)/tests $$folder/tests; \
+	  plusargs="+test=$$(echo $$run | sed 's/+/ +/g')"; \
+	  ( cd $$folder && timeout $(SIMULATOR_WALL) $(SIMULATOR) sim --threads $(THREADS) -nospecify --top cgra_array_tb \
+	    $(abspath $(2) $(ECO_SRAM_MODEL) $(ECO_BENCH)) $$plusargs +period_ns=$(CORE_PERIOD_NS) > simulation.log 2>&1 ); \
+	  line=$$(tail -1 $$folder/simulation.log); \
+	  if [ "$$line" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$folder/simulation.log; then echo "$(1) $$run: BENCH PASS"; \
+	  else echo "$(1) $$run: $${line:-no verdict}, see $$folder/simulation.log"; status=1; fi; \
+	done; exit $$status
+endef
+
+eco-bench-rtl: eco-sources
+	$(call eco_bench,rtl,$(ECO_RTL_FILES))
+
+eco-bench-netlist: eco-sources $(SIM_CELLS)
+	$(call require,$(TILE_SIM_NETLIST) $(TOP_SIM_NETLIST))
+	$(call eco_bench,netlist,$(SIM_CELLS) $(TILE_SIM_NETLIST) $(TOP_SIM_NETLIST))

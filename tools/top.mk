@@ -2,8 +2,11 @@
 # top.mk : cgra_array flow and the tile's views for it
 # ============================================================================
 
-TOP             := build/cgra_array$(GRADE_SUFFIX)
-TOP_RTL         := $(shell python3 scripts/rtl_files.py cgra_array 2>/dev/null)
+BASE_TOP        := build/cgra_array$(GRADE_SUFFIX)
+TOP             := $(BASE_TOP)$(ECO_SUFFIX)
+BASE_RTL        := $(shell python3 scripts/rtl_files.py cgra_array 2>/dev/null)
+ECO_SOURCES     := build/eco
+TOP_RTL         := $(if $(ECO_SUFFIX),$(BASE_RTL:%=$(ECO_SOURCES)/%),$(BASE_RTL))
 TOP_SDC_DIR     := constraints/cgra_array$(GRADE_SUFFIX)
 TOP_SDC         := $(TOP_SDC_DIR)/func.sdc
 TOP_CONSTRAINTS := $(sort $(wildcard $(TOP_SDC_DIR)/*.sdc) constraints/cgra_array/cgra_array.sdc) /opt/signoff/sdc.tcl
@@ -19,7 +22,7 @@ TILE_VIEWS       := $(TILE)/views
 TILE_VIEW_FILES  := $(TILE_VIEWS)/cgra_tile.lef $(TILE_VIEWS)/cgra_tile.slow.lib $(TILE_VIEWS)/cgra_tile.fast.lib
 SRAM_LIB         := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 
-.PHONY: views-tile synth-top floorplan-top place-top clock-top route-top final-top gds-top picture-top check-top clean-top
+.PHONY: eco-sources views-tile synth-top floorplan-top place-top clock-top route-top final-top gds-top picture-top check-top clean-top
 
 views-tile:    $(TILE_VIEW_FILES) $(TILE_VIEWS)/cgra_tile.typical.lib
 synth-top:     $(TOP_NETLIST)
@@ -61,6 +64,21 @@ $(TILE_VIEWS)/cgra_tile.fast.lib: $(TILE)/views.stamp
 # Sign-off reads the typical view for power; the top's flow does not use it
 $(TILE_VIEWS)/cgra_tile.typical.lib: $(TILE)/views.stamp
 	$(call block_views,typical)
+
+# ----------------------------------------------------------------------------
+# Patched copies of the RTL and the testbench for the ECO
+# ----------------------------------------------------------------------------
+
+$(ECO_SOURCES)/sources.stamp: $(wildcard rtl/*.sv) $(wildcard tb/*.sv tb/*.v) eco/rtl.patch eco/tb.patch FORCE
+	$(content_stamp)
+
+$(BASE_RTL:%=$(ECO_SOURCES)/%) $(ECO_SOURCES)/tb/cgra_array_tb.sv &: $(ECO_SOURCES)/sources.stamp
+	rm -rf $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb
+	cp -r rtl tb $(ECO_SOURCES)/
+	patch -s -p1 -d $(ECO_SOURCES) < eco/rtl.patch
+	patch -s -p1 -d $(ECO_SOURCES) < eco/tb.patch
+
+eco-sources: $(BASE_RTL:%=$(ECO_SOURCES)/%) $(ECO_SOURCES)/tb/cgra_array_tb.sv
 
 # ----------------------------------------------------------------------------
 # Synthesis, with the tile and the SRAM as macros
@@ -128,6 +146,24 @@ $(TOP)/clock.odb: $(TOP)/clock.stamp
 
 $(TOP)/route.odb: export TILE_VIEWS := $(TILE_VIEWS)
 
+ifeq ($(ECO),1)
+
+# The ECO changes the routed 1.1 top of the grade, which a make call
+# without ECO=1 builds
+$(TOP)/route.odb: export START_DB        := $(BASE_TOP)/final.odb
+$(TOP)/route.odb: export START_CHAINS    := $(BASE_TOP)/scan_chains.txt
+$(TOP)/route.odb: export PATCHED_NETLIST := $(TOP_NETLIST)
+
+$(TOP)/route.stamp: $(BASE_TOP)/final.odb $(BASE_TOP)/scan_chains.txt $(TOP_NETLIST) $(TOP_LAYOUT) \
+                    flow/cgra_array/eco.tcl flow/cgra_array/eco_scan_map.tcl scripts/eco_netlist.py \
+                    scripts/eco_chains.py FORCE
+	$(content_stamp)
+
+$(TOP)/route.odb: $(TOP)/route.stamp
+	$(call layout,flow/cgra_array/eco.tcl,eco,$(TOP_NETLIST),$(TOP_SDC),$(TOP))
+
+else
+
 $(TOP)/route.stamp: $(TOP)/clock.odb $(TOP_LAYOUT) flow/cgra_array/route.tcl flow/cgra_array/axi_clock.tcl \
                     flow/lib/hold_classes.tcl \
                     flow/lib/clock_arrivals.tcl FORCE
@@ -135,6 +171,8 @@ $(TOP)/route.stamp: $(TOP)/clock.odb $(TOP_LAYOUT) flow/cgra_array/route.tcl flo
 
 $(TOP)/route.odb: $(TOP)/route.stamp
 	$(call layout,flow/cgra_array/route.tcl,route,$(TOP_NETLIST),$(TOP_SDC),$(TOP))
+
+endif
 
 # ----------------------------------------------------------------------------
 # Fill, final database, netlist and parasitics
