@@ -21,6 +21,17 @@ else
 $(error GRADE is 900 or 1000, not $(GRADE))
 endif
 
+# ECO=1 selects the top of release 1.2: the routed 1.1 top of the grade,
+# changed by the ECO stage into build/cgra_array*_eco. The tile is shared.
+ECO ?= 0
+ifeq ($(ECO),1)
+ECO_SUFFIX := _eco
+else ifeq ($(ECO),0)
+ECO_SUFFIX :=
+else
+$(error ECO is 0 or 1, not $(ECO))
+endif
+
 include tools/tools.mk
 
 .PHONY: FORCE synth-tile floorplan-tile gplace-tile place-tile picture-tile check-tile ci-tile clean-tile \

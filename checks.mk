@@ -4,7 +4,7 @@
 
 .PHONY: flat-timing flat-timing-negative mutant-proofs mutant-proofs-negative check-targets check-view-timing
 
-CHECKS       := build/checks$(GRADE_SUFFIX)
+CHECKS       := build/checks$(GRADE_SUFFIX)$(ECO_SUFFIX)
 FLAT_MODES   ?= func shift capture mbist
 
 # ----------------------------------------------------------------------------
@@ -94,7 +94,7 @@ check-targets: $(LATENCY_BENCH)
 	  --top-def $(TOP)/final/cgra_array.def --tile-lef $(TILE_VIEWS)/cgra_tile.lef \
 	  --tile-chains $(TILE)/scan_chains.txt --top-chains $(TOP)/scan_chains.txt \
 	  --tile-report build/signoff/cgra_tile$(GRADE_SUFFIX)/report.json \
-	  --top-report build/signoff/cgra_array$(GRADE_SUFFIX)/report.json
+	  --top-report build/signoff/cgra_array$(GRADE_SUFFIX)$(ECO_SUFFIX)/report.json
 
 # ----------------------------------------------------------------------------
 # Tile timing view against flat timing, port by port

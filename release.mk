@@ -2,7 +2,7 @@
 # release.mk : hand-off views and the whole sign-off from a clean checkout
 # ============================================================================
 
-.PHONY: handoff handoff-views check-lef check-scan-chains signoff
+.PHONY: handoff handoff-release handoff-views check-lef check-scan-chains signoff
 
 HANDOFF      := build/handoff$(GRADE_SUFFIX)
 HANDOFF_TILE := $(HANDOFF)/cgra_tile
@@ -25,11 +25,15 @@ HANDOFF_TOP_FILES  := $(addprefix $(HANDOFF_TOP)/cgra_array,.gds .lef .slow.lib 
 
 # The final databases are taken as they stand (-o), so that the hand-off
 # never runs a stage of the layout flow, whatever the files' dates.
+# Release 1.2 hands off the tile and the ECO's top
 handoff:
+	$(MAKE) ECO=1 handoff-release
+
+handoff-release:
 	@for file in $(FINAL_FILES); do \
 	  test -f $$file || { echo "$$file does not exist, the hand-off is built from the final databases"; exit 1; }; \
 	done
-	$(MAKE) -o $(TILE)/final.odb -o $(TOP)/final.odb handoff-views
+	$(MAKE) ECO=$(ECO) -o $(TILE)/final.odb -o $(TOP)/final.odb handoff-views
 
 handoff-views: $(HANDOFF)/README.rst check-lef
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# signoff_all.sh : both levels to GDS, sign-off and own checks
+# signoff_all.sh : every level and the ECO, sign-off and own checks
 # ============================================================================
 #
 # Usage: scripts/signoff_all.sh THREADS [GRADE]
@@ -74,12 +74,29 @@ step signoff-top signoff run signoff/cgra_array$suffix.toml --out build/signoff/
 step check-targets make check-targets GRADE=$grade THREADS=$threads || failures=$((failures + 1))
 
 # ----------------------------------------------------------------------------
+# ECO of release 1.2 on the signed-off top, its checks and sign-off
+# ----------------------------------------------------------------------------
+
+step eco-flow make gds-top views-top check-top ECO=1 GRADE=$grade THREADS=$threads || failures=$((failures + 1))
+step eco-handoff make handoff GRADE=$grade THREADS=$own_threads || failures=$((failures + 1))
+step eco-sims make -k scan-top xcheck-top mbist-netlist eco-bench-rtl eco-bench-netlist ECO=1 GRADE=$grade \
+  THREADS=$own_threads || failures=$((failures + 1))
+step eco-flat-timing make -k -j 4 flat-timing ECO=1 GRADE=$grade THREADS=1 || failures=$((failures + 1))
+step signoff-eco signoff run signoff/cgra_array${suffix}_eco.toml --out build/signoff/cgra_array${suffix}_eco -j "$threads" \
+  --record || failures=$((failures + 1))
+step eco-check-targets make check-targets ECO=1 GRADE=$grade THREADS=$threads || failures=$((failures + 1))
+
+# ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
 
-for level in cgra_tile cgra_array; do
-  name=$([ $level = cgra_tile ] && echo signoff-tile || echo signoff-top)
-  grep -E "^(SIGNOFF|FAIL|OPEN) " "$logs/$name.log" | sed "s/^/$level$suffix: /" | tee -a "$summary"
+for name in signoff-tile signoff-top signoff-eco; do
+  case $name in
+    signoff-tile) label=cgra_tile$suffix ;;
+    signoff-top)  label=cgra_array$suffix ;;
+    *)            label=cgra_array${suffix}_eco ;;
+  esac
+  grep -E "^(SIGNOFF|FAIL|OPEN) " "$logs/$name.log" | sed "s/^/$label: /" | tee -a "$summary"
 done
 elapsed=$(( $(date +%s) - started ))
 printf "whole sign-off, $grade MHz grade: %d failed steps, %d min %d s at commit %s\n" $failures $((elapsed / 60)) $((elapsed % 60)) \
