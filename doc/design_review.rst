@@ -11,7 +11,9 @@ through it, and every fault that could be shown with a failing case was fixed
 in the specification. Rows DR-1 to DR-19 come from the review of the first
 architecture, and rows SR-1 to SR-5 from the review of the changes that
 followed it. Where a later row changes an earlier fix, the later row holds.
-Rows MR-1 to MR-3 answer the mutants that survived sign-off.
+Rows MR-1 to MR-3 answer the mutants that survived sign-off. Rows EM-1 to EM-4
+come from the review of the release 1.2 change, which starts MBIST and reads
+its result over the AXI4-Lite port.
 
 
 1 Findings
@@ -186,6 +188,50 @@ Table 1. Review findings
 |       |          |                                            | array testbench cannot show it. The  |                      |
 |       |          |                                            | RTL is unchanged.                    |                      |
 +-------+----------+--------------------------------------------+--------------------------------------+----------------------+
+| EM-1  | high     | The CPU's request was planned as a level   | The CPU's request is a command. A    | mbist_resets         |
+|       |          | that the CPU raised and later lowered. A   | write of 1 sets a pending flag that  |                      |
+|       |          | CPU restarted by a watchdog after its run, | starts one run, and MBIST_CONTROL    |                      |
+|       |          | with axi_rst_n alone or no reset of the    | returns to 0 when that run           |                      |
+|       |          | array, wrote 1 again on a level that had   | completes, aborts or is cancelled,   |                      |
+|       |          | never fallen. The controller stayed        | so no write of 0 is needed between   |                      |
+|       |          | disarmed and no run took place, so an      | start-ups.                           |                      |
+|       |          | interrupt wait hung and a poll took the    |                                      |                      |
+|       |          | old done and fail for the new result.      |                                      |                      |
++-------+----------+--------------------------------------------+--------------------------------------+----------------------+
+| EM-2  | medium   | After an earlier run (done 1, fail 0), the | MBIST_RESULT shows PENDING, and the  | mbist_queue          |
+|       |          | CPU wrote 1 while a 256-term job ran with  | start-up sequence clears BIST_DONE   |                      |
+|       |          | three entries queued. A poll 20 cycles     | before the write of 1 and waits for  |                      |
+|       |          | later, before the run could start, read    | PENDING 0, BUSY 0 and DONE 1         |                      |
+|       |          | done 1 from the earlier run, and the CPU   | (section 7.4 of the integration      |                      |
+|       |          | stopped waiting.                           | notes).                              |                      |
++-------+----------+--------------------------------------------+--------------------------------------+----------------------+
+| EM-3  | medium   | Nothing drives the TAP in the vehicle.     | Each request arms and aborts on its  | mbist_meet           |
+|       |          | With jtag_tck stopped and jtag_trst_n      | own, and the run records its source, |                      |
+|       |          | high, the TAP's request flop can power up  | so a TAP level at 1 neither blocks   |                      |
+|       |          | at 1, so a request shared by both sources  | nor aborts a CPU run.                |                      |
+|       |          | was 1 from the first cycle, never armed,   | MBIST_RESULT.TAP_REQUEST shows the   |                      |
+|       |          | and the CPU's write started nothing.       | TAP's level, and jtag_trst_n must be |                      |
+|       |          |                                            | asserted at power-up (section 3 of   |                      |
+|       |          |                                            | the integration notes).              |                      |
++-------+----------+--------------------------------------------+--------------------------------------+----------------------+
+| EM-4  | low      | The start delay after a write to           | The start and done delays count from | mbist_axi            |
+|       |          | MBIST_CONTROL was not fixed while another  | the clk edge at which the write      |                      |
+|       |          | access held the register block. A STATUS   | reaches the register block (section  |                      |
+|       |          | read accepted first held the write back,   | 6.4 of the interface).               |                      |
+|       |          | and a TILE window read for as long as its  |                                      |                      |
+|       |          | round trip on the cfg bus.                 |                                      |                      |
++-------+----------+--------------------------------------------+--------------------------------------+----------------------+
+
+The review of the release 1.2 change also checked these points, which hold.
+MBIST_RESULT reads a consistent status, because done and fail change at one
+clk edge. A write of 0 at the edge at which a CPU run would complete aborts it,
+and one edge later finds it completed, so either outcome leaves a defined
+status. A core reset in mid-run clears the request, the arming and the status.
+Bit 3 of IRQ_STATUS and IRQ_ENABLE lies in byte 0, under the existing strobe
+gating. The five added flops keep the 16 scan chains within 2% in length. A
+write to MBIST_CONTROL and a PUSH cannot meet at one edge, because the register
+block takes one access at a time. The mbist mode already times the BIST paths
+at the core clock in both grades.
 
 
 2 Closure findings
@@ -300,6 +346,9 @@ mutant-proofs-negative                  the same proofs on a mutant that the add
                                         chain_head free, each of which must end in a difference
 tile-merge, tile-merge-mutant           the tile merge testbench on one tile with chain_head at 0, on the RTL and
                                         with the merge_quiet mutant, which it must reject
+mbist_axi, mbist_meet, mbist_queue,     the runs that the testbench patched for release 1.2 adds, selected with
+mbist_resets                            +test=NAME: a run requested over AXI4-Lite, the two requests meeting, a
+                                        request behind running and queued jobs, and requests across resets
 R15 to R20                              the run records in runs/
 ======================================  ==========================================================================
 

@@ -91,10 +91,12 @@ rst_n          Clears the register map, the queue, the running job, the result b
                accepts no new address or data until the core and all tiles have left reset,
                and answers an access already accepted with SLVERR.
 axi_rst_n      Abandons the AXI transaction in flight without a response and clears irq.
-               Registers, queued and running jobs, loads and results continue. The
-               processor's side of the AXI port must therefore be reset with axi_rst_n.
-jtag_trst_n    Puts the TAP in Test-Logic-Reset with IDCODE selected and drops the MBIST
-               request, which aborts a running MBIST. Nothing in clk or axi_clk changes.
+               Registers, queued and running jobs, loads, results, an MBIST run and a
+               pending MBIST request continue. The processor's side of the AXI port must
+               therefore be reset with axi_rst_n.
+jtag_trst_n    Puts the TAP in Test-Logic-Reset with IDCODE selected and drops the TAP's
+               MBIST request, which aborts a run that the TAP started. Nothing in clk or
+               axi_clk changes, and a run or request of the CPU goes on.
 =============  ==========================================================================
 
 Table 4 gives the connections for ports that a chip does not use.
@@ -115,6 +117,12 @@ axi_awprot, axi_arprot   any value, they are ignored
 load_valid               0 when no bank is loaded from outside
 irq                      may be left open when software polls STATUS
 =======================  ==================================================================
+
+jtag_trst_n must be asserted at power-up, also in a chip that never uses the
+TAP. The TAP's MBIST request flop has no other reset, and with jtag_tck stopped
+it can power up at 1. Such a level never arms a run and does not hold back the
+CPU's runs, but MBIST_RESULT.TAP_REQUEST reads 1, which shows that the reset is
+missing.
 
 
 4 Port timing
@@ -249,7 +257,7 @@ and the central row is 61.44 um high.
 Scan testing holds test_mode at 1 throughout. scan_en selects shift (1) or
 capture (0). clk and axi_clk pulse together in both, from one tester source,
 and jtag_tck stays at 0 with jtag_trst_n held low, because the TAP is not
-scanned and its reset keeps the MBIST request at 0. Table 9 gives the
+scanned and its reset keeps the TAP's MBIST request at 0. Table 9 gives the
 protocol.
 
 Table 9. Scan protocol
@@ -304,25 +312,80 @@ Code    Instruction     DR bits  Data register
 ======  ==============  =======  ===========================================================
 0001    IDCODE          32       0x0C6A0001, manufacturer field 0 until set at integration
 1000    MBIST_CONTROL   1        Capture-DR loads the request level, Update-DR sets it
-1001    MBIST_STATUS    10       done, busy and the eight fail flags (Table 12)
+1001    MBIST_STATUS    10       done, busy and the eight fail flags (Table 13)
 others  BYPASS          1        captures 0
 ======  ==============  =======  ===========================================================
 
 The TAP has its own instruction register and IDCODE, so in a chip with four
 arrays each array's TAP is chained or selected like any other 1149.1 device.
 
-7.4 Starting MBIST
-------------------
+7.4 MBIST from the CPU
+----------------------
+
+In the vehicle the CPU reaches the array only through the AXI4-Lite port. From
+release 1.2 it tests the eight SRAMs at every start-up with the registers
+MBIST_CONTROL and MBIST_RESULT, described in sections 2 and 6 of the interface
+document. The run needs the same func conditions as a run from the TAP
+(section 7.5). At start-up the CPU:
+
+1. writes IRQ_STATUS = 0x8, which clears BIST_DONE, and sets IRQ_ENABLE[3] if it
+   waits for the interrupt,
+2. writes MBIST_CONTROL = 1,
+3. waits for irq with BIST_DONE set, or polls MBIST_RESULT until PENDING is 0,
+   BUSY is 0 and DONE is 1,
+4. reads MBIST_RESULT and checks FAIL,
+5. reloads the banks before its first job, because a completed run leaves every
+   bank word at 0.
+
+Step 1 and the poll condition keep the result of an earlier run from being
+taken for this one. DONE and FAIL of an earlier run stay until the new run
+starts, and the new run waits while a job or bank load is queued or running,
+with PENDING at 1 meanwhile. On an idle array DONE is set 2,564 clk cycles after
+the write reaches the register block, about 2.85 us at 900 MHz and 2.56 us at
+1,000 MHz. Table 11 gives the result.
+
+Table 11. MBIST_RESULT after a start-up
+
+=======  ===========  =============  ===============
+Bits     Field        SRAMs passing  SRAM t failing
+=======  ===========  =============  ===============
+[0]      DONE         1              1
+[1]      BUSY         0              0
+[9:2]    FAIL         0              bit 2+t set
+[10]     PENDING      0              0
+[11]     TAP_REQUEST  0              0
+=======  ===========  =============  ===============
+
+A start-up in which every SRAM passes therefore reads MBIST_RESULT = 0x00000001.
+TAP_REQUEST at 1 does not affect the result, but shows a TAP level left at 1
+(section 3).
+
+BIST_DONE is set by a completed run of either request. Where the TAP is used as
+well, a TAP run that completes while the CPU's request is pending sets BIST_DONE
+at the edge at which the CPU's own run starts. After the interrupt the CPU
+therefore reads MBIST_RESULT and, unless it shows PENDING 0, BUSY 0 and DONE 1,
+polls it until it does.
+
+No write of 0 is needed between start-ups. MBIST_CONTROL returns to 0 when its
+run completes, so the next write of 1 starts a new run, also after a restart of
+the CPU that reset only axi_rst_n or nothing in the array. axi_rst_n alone does
+not stop a run or a pending request. A CPU restarted in mid-run finds
+MBIST_CONTROL at 1, its write of 1 changes nothing, and it waits for the same
+run. A run is stopped by a write of MBIST_CONTROL = 0 or by rst_n, and an
+aborted run leaves DONE at 0 and the banks undefined.
+
+7.5 Starting MBIST from the TAP
+-------------------------------
 
 MBIST runs in func conditions: test_mode and scan_en at 0, clk at up to
 900 MHz (1,000 MHz in that grade), axi_clk at half of it, and rst_n and axi_rst_n released for at least
 32 clk cycles, as in the netlist MBIST bench. A run waits until no job or bank
-load is queued or running. Table 11 gives the jtag_tck
+load is queued or running. Table 12 gives the jtag_tck
 cycles that start March C- on all eight SRAMs from Test-Logic-Reset, which
 jtag_trst_n or five cycles with TMS at 1 reach. TMS and TDI are set before
 each rising edge, and the state is the one after that edge.
 
-Table 11. TAP sequence to start MBIST
+Table 12. TAP sequence to start MBIST
 
 =====  ===  ===  ==================  ========================================================
 Cycle  TMS  TDI  State               Action at the edge
@@ -354,15 +417,15 @@ take two more jtag_tck edges. With clk at 900 MHz and jtag_tck at 20 ns, the
 tester stays in Run-Test/Idle for at least 145 jtag_tck cycles after cycle 17
 before it reads the status, or polls the status until done is 1.
 
-7.5 Reading the result
-----------------------
+7.6 Reading the result through the TAP
+--------------------------------------
 
 To read the result, the tester loads MBIST_STATUS (TDI 1, 0, 0, 1 in Shift-IR)
 and scans 10 bits through Shift-DR. jtag_tdo gives bit 0 before the first
 rising edge in Shift-DR and the next bit before each edge that follows, and the
-bits shifted in are ignored. Table 12 gives the bits.
+bits shifted in are ignored. Table 13 gives the bits.
 
-Table 12. MBIST_STATUS
+Table 13. MBIST_STATUS
 
 =======  =====  ======================================  =============  =============
 Bit      Name   Meaning                                 SRAM passing   SRAM failing
@@ -376,11 +439,11 @@ A run in which every SRAM passes reads 1 followed by nine 0s on jtag_tdo. A
 failing SRAM t sets the bit that comes out in place 3 + t. done and the fail
 flags keep their values from the last completed run until the next start or a
 core reset. A run that aborts, because the request falls or the TAP is reset,
-leaves done, busy and every fail flag at 0. After reading, the tester loads
-MBIST_CONTROL and shifts in 0, which arms the next run, since a run starts only
-after the request has been seen at 0.
+leaves done, busy and every fail flag at 0. After reading, the tester loads the
+instruction MBIST_CONTROL and shifts in 0, which arms the next run, since a TAP
+run starts only after the TAP's request has been seen at 0.
 
-7.6 Bank contents
+7.7 Bank contents
 -----------------
 
 A run writes every word of every bank. A completed run leaves every word at 0,
@@ -407,10 +470,10 @@ The tile's timing view was checked against flat timing of the array in func
 mode. At each tile port the worst slack through the view is compared with
 the worst flat slack, and the view must never promise more than 5 ps beyond
 flat timing. Both sessions count the top's port budgets from the same
-register, one of the top's own, as the top's sign-off does (R15). Table 13
+register, one of the top's own, as the top's sign-off does (R15). Table 14
 gives the range over all 2,599 timed ports in each grade.
 
-Table 13. Tile view minus flat timing over all tile ports, ps
+Table 14. Tile view minus flat timing over all tile ports, ps
 
 =======  ======  ===============  =================
 Corner   Check   900 MHz, R18     1,000 MHz, R19
@@ -426,10 +489,10 @@ FF       hold    -0.8 to +0.3     -0.5 to +0.3
 ==========================
 
 Both levels are signed off in both speed grades (R18, R19) and pass the
-release bars (R20). Table 14 lists what rests on an estimate or stays as
+release bars (R20). Table 15 lists what rests on an estimate or stays as
 it is.
 
-Table 14. Open items and estimates
+Table 15. Open items and estimates
 
 ===============================  ==========================================================================
 Item                             State

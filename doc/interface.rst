@@ -9,9 +9,10 @@ cgra_array interface
 The array is driven by four interfaces, all in the clk domain except the AXI4-Lite
 control port and the TAP. The 128-bit load port fills the SRAM banks and streams
 broadcast operands, the 64-bit result port returns the sums, the AXI4-Lite port
-holds the registers and the job queue, and the TAP starts memory BIST. Every port
-of ``cgra_array`` is on the west edge of the die. Numbers in this document use the
-flag order and number format of the specification.
+holds the registers and the job queue, and the TAP starts memory BIST. From
+release 1.2 the AXI4-Lite port can also start memory BIST and read its result.
+Every port of ``cgra_array`` is on the west edge of the die. Numbers in this
+document use the flag order and number format of the specification.
 
 
 1 Ports of cgra_array
@@ -83,50 +84,64 @@ reset value given here on a core reset.
 
 Table 2. Registers
 
-=============  ===========  ======  ============  ==========================================================
-Address        Name         Access  Reset         Function
-=============  ===========  ======  ============  ==========================================================
-0x000          ID           RO      0x43475241    identifies the array
-0x004          STATUS       RO      0x00000000    queue, activity and reset state
-0x008          IRQ_STATUS   RW1C    0x00000000    interrupt events
-0x00C          IRQ_ENABLE   RW      0x00000000    interrupt enables
-0x010          FLAGS        RW1C    0x00000000    sticky flags of the result words
-0x014          TILE_FLAGS   RO      0x00000000    each tile's sticky flags
-0x020          DESC0        RW      0x00000000    descriptor word 0 (staging)
-0x024          DESC1        RW      0x00000000    descriptor word 1
-0x028          DESC2        RW      0x00000000    descriptor word 2
-0x02C          PUSH         WO      reads 0       any write queues {DESC2, DESC1, DESC0}
-0x040          PERF_TERMS   RO      0x00000000    terms issued
-0x044          PERF_JOBS    RO      0x00000000    jobs completed
-0x048          PERF_BUSY    RO      0x00000000    clk cycles with STATUS.busy set
-0x04C          PERF_STALL   RO      0x00000000    clk cycles of stalls inside a job
-0x050          PERF_CLEAR   WO      reads 0       any write clears the four counters
-0x800-0xFFF    TILE window  RO      contexts      context words of every tile, read over the cfg bus
-=============  ===========  ======  ============  ==========================================================
+=============  =============  ======  ============  ==========================================================
+Address        Name           Access  Reset         Function
+=============  =============  ======  ============  ==========================================================
+0x000          ID             RO      0x43475241    identifies the array
+0x004          STATUS         RO      0x00000000    queue, activity and reset state
+0x008          IRQ_STATUS     RW1C    0x00000000    interrupt events
+0x00C          IRQ_ENABLE     RW      0x00000000    interrupt enables
+0x010          FLAGS          RW1C    0x00000000    sticky flags of the result words
+0x014          TILE_FLAGS     RO      0x00000000    each tile's sticky flags
+0x020          DESC0          RW      0x00000000    descriptor word 0 (staging)
+0x024          DESC1          RW      0x00000000    descriptor word 1
+0x028          DESC2          RW      0x00000000    descriptor word 2
+0x02C          PUSH           WO      reads 0       any write queues {DESC2, DESC1, DESC0}
+0x040          PERF_TERMS     RO      0x00000000    terms issued
+0x044          PERF_JOBS      RO      0x00000000    jobs completed
+0x048          PERF_BUSY      RO      0x00000000    clk cycles with STATUS.busy set
+0x04C          PERF_STALL     RO      0x00000000    clk cycles of stalls inside a job
+0x050          PERF_CLEAR     WO      reads 0       any write clears the four counters
+0x060          MBIST_CONTROL  RW      0x00000000    the CPU's MBIST request
+0x064          MBIST_RESULT   RO      0x00000000    MBIST status and the state of both requests
+0x800-0xFFF    TILE window    RO      contexts      context words of every tile, read over the cfg bus
+=============  =============  ======  ============  ==========================================================
+
+MBIST_CONTROL, MBIST_RESULT and bit 3 of IRQ_STATUS and IRQ_ENABLE belong to
+release 1.2. Release 1.1 lacks them. There, 0x060 and 0x064 are unmapped and
+answer SLVERR, and bit 3 of both interrupt registers reads 0 and ignores
+writes.
 
 Table 3 gives the fields. Bits not listed read 0 and ignore writes.
 
 Table 3. Register fields
 
-============  =======  ============  ======================================================================
-Register      Bits     Field         Meaning
-============  =======  ============  ======================================================================
-STATUS        [2:0]    entries       queue entries including the running one, 0 to 4
-STATUS        [3]      busy          an entry running or queued, a result beat not yet accepted, or a term, bank beat or tile write in the last 15 cycles
-STATUS        [4]      mbist         MBIST running (the busy bit of MBIST_STATUS)
-STATUS        [5]      reset         the core or any tile is in reset
-STATUS        [6]      overwritten   banks overwritten by MBIST, the same bit as IRQ_STATUS[2]
-IRQ_STATUS    [0]      DONE          a job's last result beat was accepted on the result port
-IRQ_STATUS    [1]      ERROR         a PUSH was rejected
-IRQ_STATUS    [2]      BIST          an MBIST run started, so the banks are overwritten
-IRQ_ENABLE    [2:0]    enable        irq = OR of (IRQ_STATUS and IRQ_ENABLE), registered in axi_clk
-FLAGS         [2:0]    flags         sticky OR of the flags of every result word that left tile 7
-TILE_FLAGS    [23:0]   tile t        bits [3t+2:3t] = status_flags of tile t
-PERF_TERMS    [31:0]   count         one per term issued to the array
-PERF_JOBS     [31:0]   count         one per DONE event
-PERF_BUSY     [31:0]   count         one per clk cycle with STATUS.busy = 1
-PERF_STALL    [31:0]   count         one per clk cycle in which a job has issued its first term but not its last, and issues no term
-============  =======  ============  ======================================================================
+=============  =======  ============  ======================================================================
+Register       Bits     Field         Meaning
+=============  =======  ============  ======================================================================
+STATUS         [2:0]    entries       queue entries including the running one, 0 to 4
+STATUS         [3]      busy          an entry running or queued, a result beat not yet accepted, or a term, bank beat or tile write in the last 15 cycles
+STATUS         [4]      mbist         MBIST running (the busy bit of MBIST_STATUS)
+STATUS         [5]      reset         the core or any tile is in reset
+STATUS         [6]      overwritten   banks overwritten by MBIST, the same bit as IRQ_STATUS[2]
+IRQ_STATUS     [0]      DONE          a job's last result beat was accepted on the result port
+IRQ_STATUS     [1]      ERROR         a PUSH was rejected
+IRQ_STATUS     [2]      BIST          an MBIST run started, from either request, so the banks are overwritten
+IRQ_STATUS     [3]      BIST_DONE     an MBIST run completed, from either request (an aborted run does not set it)
+IRQ_ENABLE     [3:0]    enable        irq = OR of (IRQ_STATUS and IRQ_ENABLE), registered in axi_clk
+FLAGS          [2:0]    flags         sticky OR of the flags of every result word that left tile 7
+TILE_FLAGS     [23:0]   tile t        bits [3t+2:3t] = status_flags of tile t
+PERF_TERMS     [31:0]   count         one per term issued to the array
+PERF_JOBS      [31:0]   count         one per DONE event
+PERF_BUSY      [31:0]   count         one per clk cycle with STATUS.busy = 1
+PERF_STALL     [31:0]   count         one per clk cycle in which a job has issued its first term but not its last, and issues no term
+MBIST_CONTROL  [0]      RUN           write 1 to request one run, write 0 to cancel the request or abort the run that it started, reads 1 from the write of 1 until that run completes, aborts or is cancelled
+MBIST_RESULT   [0]      DONE          the last run completed, as done of MBIST_STATUS
+MBIST_RESULT   [1]      BUSY          a run is in progress, as busy of MBIST_STATUS
+MBIST_RESULT   [9:2]    FAIL          bit 2+t: a read of SRAM t mismatched in the last completed run
+MBIST_RESULT   [10]     PENDING       the CPU's request waits for an idle array
+MBIST_RESULT   [11]     TAP_REQUEST   the TAP's request level after its synchronizer, which a core reset does not clear
+=============  =======  ============  ======================================================================
 
 An entry counts in STATUS[2:0] until it retires: a job at the issue of its last
 term, a bank load when its last beat is written, and a tile write when it is
@@ -136,7 +151,8 @@ Each event reaches its counter one cycle after it occurs, and TILE_FLAGS is
 registered once, so it trails the tiles' flags by a cycle.
 
 Write strobes apply per byte to the RW and RW1C registers. PUSH and PERF_CLEAR
-act on any write, whatever the strobes.
+act on any write, whatever the strobes. A write to MBIST_CONTROL with
+axi_wstrb[0] at 0 therefore neither requests nor cancels a run.
 
 A TILE window address selects tile t = addr[10:8] and the tile cfg word address
 addr[7:2] (0x00 to 0x3F, the context words). A context index at or above
@@ -322,12 +338,15 @@ others   BYPASS          1         captures 0
 The IDCODE holds version 0 in bits [31:28], part number 0xC6A0 in bits [27:12],
 manufacturer 0 in bits [11:1] and 1 in bit 0. The manufacturer field is set at
 chip integration. The request level keeps its value while other instructions
-run, and Test-Logic-Reset (by TMS or jtag_trst_n) sets it to 0.
+run, and Test-Logic-Reset (by TMS or jtag_trst_n) sets it to 0. The instruction
+MBIST_CONTROL sets the TAP's request and is not the register of the same name
+at 0x060.
 
 6.2 MBIST status
 ----------------
 
-Table 12 gives MBIST_STATUS.
+Table 12 gives MBIST_STATUS. MBIST_RESULT holds the same done, busy and fail
+bits, read directly in the clk domain.
 
 Table 12. MBIST_STATUS
 
@@ -340,18 +359,84 @@ Bits     Field   Meaning
 =======  ======  ==================================================================
 
 The status is held stable in the clk domain. A run starts with busy = 1,
-done = 0 and fail = 0, and ends with busy = 0 and done = 1. A falling request,
-including one caused by a TAP reset, aborts a run and leaves busy, done and fail
-at 0. done and fail stay until the next start or a core reset. The TAP reads
-busy and done through two-flop synchronizers and captures fail as 0 unless the
-synchronized done is 1. For up to two jtag_tck cycles after a new start,
-MBIST_STATUS can therefore read done = 1 with the fail bits already cleared.
+done = 0 and fail = 0, and ends with busy = 0 and done = 1, whichever request
+started it. An aborted run leaves busy, done and fail at 0. done and fail stay
+until the next start or a core reset, and they change at the same clk edge, so
+a read of MBIST_RESULT never mixes two runs. The TAP reads busy and done
+through two-flop synchronizers and captures fail as 0 unless the synchronized
+done is 1. For up to two jtag_tck cycles after a new start, MBIST_STATUS can
+therefore read done = 1 with the fail bits already cleared.
 
-A run starts when the synchronized request is 1, the request has been seen 0
-since the last core reset or run, and the array is idle. The array is idle when
+A completed run leaves every bank word at 0, and an aborted run leaves the
+banks undefined.
+
+6.3 MBIST requests
+------------------
+
+A run is requested through the TAP or, from release 1.2, by a write to
+MBIST_CONTROL. The MBIST controller takes the two requests separately, records
+which one started the active run, and lets only that request abort it. A run
+starts only when the array is idle and no run is active. The array is idle when
 STATUS.busy would be 0 if the result beats that wait in the result buffer were
-not counted, so those beats do not hold a run back. A completed run leaves every
-bank word at 0, and an aborted run leaves the banks undefined.
+not counted, so those beats do not hold a run back. Table 13 gives the rules of
+each request.
+
+Table 13. MBIST requests
+
+=======  ==============================================  ===========================================
+Request  Starts a run when                               Aborts its own run when
+=======  ==============================================  ===========================================
+TAP      the level after the synchronizer is 1 and has   the level falls, also by Test-Logic-Reset
+         been seen at 0 since the last core reset or
+         the last start of a run from either request
+CPU      PENDING is set                                  a write of 0 reaches MBIST_CONTROL
+=======  ==============================================  ===========================================
+
+A write of 1 to MBIST_CONTROL sets PENDING, unless the CPU's request is already
+pending or its run is active, in which case the write changes nothing. PENDING
+clears at the edge at which its run starts. A write of 0 clears PENDING, and it
+wins over a start at the same edge, so no run starts. MBIST_CONTROL reads 1
+while PENDING is set or the CPU's run is active, and returns to 0 when that run
+completes, so the next write of 1 starts a new run without a write of 0 between.
+
+While the run of one request is active, the other request neither starts a
+second run nor aborts it. The CPU's request stays pending and starts its run
+once the active run has ended and the array is idle. The TAP's request starts a
+run afterwards only if its level is still 1 and armed. When both requests are
+ready at the same edge on an idle array, one run starts and is recorded as the
+CPU's. That start also uses up the TAP's arming, so no second run follows while
+the TAP level stays at 1.
+
+IRQ_STATUS.BIST is set at every start and IRQ_STATUS.BIST_DONE at every
+completed run, from either request. An aborted run sets neither DONE nor
+BIST_DONE. Section 8.3 gives the outcome where a request meets the other
+request, a reset or traffic.
+
+6.4 Start and done
+------------------
+
+The delays of a run requested by the CPU are counted from edge E, the clk edge
+at which the register block takes the write of 1 to MBIST_CONTROL. The AXI4-Lite
+crossing comes before E, and so does any read that the register block takes
+ahead of the write, which for a TILE window read includes its round trip on the
+cfg bus. Only the delays from E are therefore fixed. Table 14 gives them for a
+write on an idle array with no run active.
+
+Table 14. Run requested by the CPU on an idle array
+
+========  ==========================================================================
+Edge      Event
+========  ==========================================================================
+E         the register block takes the write, and PENDING is set
+E+1       the run starts, PENDING clears, and BUSY and STATUS.mbist read 1
+E+2       IRQ_STATUS.BIST is set
+E+2564    DONE is set, BUSY clears and FAIL holds the result, 2,563 cycles after the start
+E+2565    IRQ_STATUS.BIST_DONE is set
+========  ==========================================================================
+
+When the array is busy or another run is active, PENDING stays set after E.
+The run then starts at a later edge S, DONE is set at S+2563 and BIST_DONE at
+S+2564.
 
 
 7 Ports of cgra_tile
@@ -360,14 +445,14 @@ bank word at 0, and an aborted run leaves the banks undefined.
 7.1 Ports
 ---------
 
-Table 13 lists the tile ports by edge. Every output comes from a register, and
+Table 15 lists the tile ports by edge. Every output comes from a register, and
 every input is registered at the tile edge except those noted in the table.
 The budget is the input or output delay in the tile's constraints for each
 speed grade, derived in sections 8.2 and 8.3 of the specification. Link ports also have a minimum delay
 of -30 ps, and every other port a minimum of 0. Link outputs drive 25 fF and
 the other outputs 10 fF.
 
-Table 13. cgra_tile ports
+Table 15. cgra_tile ports
 
 ===============  ===  =====  =====  ======  =======  =========  ==============================================
 Port             Dir  Width  Edge   Clock   900 MHz  1,000 MHz  Notes
@@ -415,9 +500,9 @@ Scan ports take 4 ns instead of 100 ps in shift mode.
 7.2 Tile registers
 ------------------
 
-The cfg port addresses 32-bit words. Table 14 gives the map.
+The cfg port addresses 32-bit words. Table 16 gives the map.
 
-Table 14. Tile cfg map
+Table 16. Tile cfg map
 
 ===========  ======  ===============================================================================
 Address      Access  Content
@@ -461,9 +546,9 @@ resource, or states that the order is free.
 8.1 Queue entries
 -----------------
 
-Table 15 gives the outcomes between queue entries.
+Table 17 gives the outcomes between queue entries.
 
-Table 15. Entries that meet
+Table 17. Entries that meet
 
 =================================================  ===================================================================
 Case                                               Outcome
@@ -483,9 +568,9 @@ PUSH while results wait on result_ready = 0        accepted while the queue has 
 8.2 Registers
 -------------
 
-Table 16 gives the outcomes between register accesses and events.
+Table 18 gives the outcomes between register accesses and events.
 
-Table 16. Register accesses that meet
+Table 18. Register accesses that meet
 
 =====================================================  ==================================================================
 Case                                                   Outcome
@@ -506,33 +591,63 @@ A tile's FLAGS are cleared by a tile write, which can overtake the merge and
 chain additions of a job that has issued its last term. Software that needs a
 clean start clears them while STATUS.busy is 0.
 
-8.3 MBIST and traffic
----------------------
+8.3 MBIST
+---------
 
-Table 17 gives the outcomes between MBIST and other work.
+Table 19 gives the outcomes where the two MBIST requests meet each other or a
+reset. A CPU run is one that a write to MBIST_CONTROL started, and a TAP run one
+that the TAP's level started.
 
-Table 17. MBIST against traffic
+Table 19. MBIST requests that meet
 
-======================================  ===========================================================================
-Case                                    Outcome
-======================================  ===========================================================================
-request during a job                    the run waits until the array is idle, and the job's results are correct
-request during a bank load              the run waits until the load has retired and the queue is empty
-request while jobs are queued           the run waits until every queued entry has finished, including entries pushed meanwhile
-PUSH during a run                       accepted while the queue has room, and the entry waits for the end of the run
-load beat during a run                  not accepted (load_ready is 0)
-result beats during a run               leave normally
-register or TILE window access          served normally
-request held at 1 after a run           no new run until the request has been seen at 0
-======================================  ===========================================================================
+=================================================  ==================================================================
+Case                                               Outcome
+=================================================  ==================================================================
+write of 1 during a TAP run                        PENDING is set, and the CPU's run starts once the TAP run has ended and the array is idle
+TAP level rises during a CPU run                   the CPU's run goes on, and a TAP run follows it only if the level is still 1 and armed
+TAP level falls during a CPU run                   the CPU's run goes on
+write of 0 during a TAP run                        the TAP run goes on, and a pending CPU request is cancelled
+both requests ready at one edge on an idle array   one run, recorded as the CPU's, and no TAP run follows while the level stays at 1
+write of 1 with PENDING set or during a CPU run    nothing changes
+write of 0 with PENDING set                        PENDING clears and no run starts, also at the edge at which the run would have started
+write of 0 during a CPU run                        the run aborts
+write of 0 at the edge at which DONE would rise    the run aborts, and DONE and BIST_DONE stay 0. One edge later the run has completed and the write changes nothing
+TAP level at 1 from power-up, no jtag_trst_n       no TAP run starts, the CPU's requests run normally, and TAP_REQUEST reads 1
+rst_n during a run of either request               the run aborts, PENDING, the recorded source and the status clear, and the TAP's level must be seen at 0 before it starts a run
+rst_n with PENDING set                             the request is dropped, and MBIST_CONTROL reads 0
+axi_rst_n during a run or with PENDING set         the run and the pending request go on, and BIST_DONE is set when the run completes
+jtag_trst_n during a TAP run                       the TAP's level falls, and the run aborts two or three clk cycles later, after the synchronizer
+jtag_trst_n during a CPU run or with PENDING set   no effect
+=================================================  ==================================================================
+
+Table 20 gives the outcomes between MBIST and other work, for a run of either
+request.
+
+Table 20. MBIST against traffic
+
+=================================================  ==================================================================
+Case                                               Outcome
+=================================================  ==================================================================
+request during a job                               the run waits until the array is idle, and the job's results are correct
+request during a bank load                         the run waits until the load has retired and the queue is empty
+request while jobs are queued                      the run waits until every queued entry has finished, including entries pushed meanwhile
+PENDING while the run waits                        reads 1, and DONE and FAIL still show the previous run
+PUSH during a run                                  accepted while the queue has room, and the entry waits for the end of the run
+PUSH and a write of 1 to MBIST_CONTROL             taken in the order accepted, because the register block serves one access at a time
+load beat during a run                             not accepted (load_ready is 0)
+result beats during a run                          leave normally
+register or TILE window access                     served normally
+TAP level held at 1 after a run                    no new TAP run until the level has been seen at 0
+write of 1 after a completed CPU run               starts a new run, with no write of 0 between
+=================================================  ==================================================================
 
 8.4 Resets
 ----------
 
-Table 18 gives what each reset alone does to traffic, and the outcome of an
+Table 21 gives what each reset alone does to traffic, and the outcome of an
 access in the first cycle after it ends.
 
-Table 18. Resets in mid-traffic
+Table 21. Resets in mid-traffic
 
 ===================================  ================================================================================
 Case                                 Outcome
@@ -547,14 +662,15 @@ rst_n with a PUSH in flight          answered with OKAY or SLVERR, and the entry
 rst_n between AW and W of a write    the second half is held off by ready, then the write completes normally
 rst_n with B or R valid              the response stays valid until taken
 rst_n, new AXI requests              no AW, W or AR is accepted while the core or any tile is in reset
-rst_n during MBIST                   the run aborts, the status clears, and no new run starts until the request has been seen at 0
+rst_n during MBIST                   the run aborts and the status clears (Table 19)
 first cycle after rst_n ends         an AXI access is held off by ready until the AXI side sees the core and tiles out of reset, then completes with OKAY from reset values
 axi_rst_n during a write             abandoned with no response, but a write already passed to the core takes effect
 axi_rst_n during a read              abandoned with no response
 axi_rst_n, core side                 queued and running jobs, loads, results and every register continue unchanged
 axi_rst_n and irq                    irq is 0 during the reset and follows IRQ_STATUS and IRQ_ENABLE after it
+axi_rst_n during MBIST               the run and a pending request go on (Table 19)
 first cycle after axi_rst_n ends     an access is accepted when the crossing has reopened, and completes normally
-jtag_trst_n during MBIST             the request drops and the run aborts
+jtag_trst_n during MBIST             the TAP's request drops, which aborts only a TAP run (Table 19)
 jtag_trst_n otherwise                jobs, loads and the AXI port are not affected, and the MBIST status is kept
 first cycle after jtag_trst_n ends   the TAP is in Test-Logic-Reset with IDCODE selected
 ===================================  ================================================================================

@@ -14,14 +14,16 @@ Operands come from eight single-port 256x64 SRAMs, one for each tile, which a
 128-bit load port fills between jobs. Every PE issues one fused multiply-add
 per cycle, so the array sustains 16 FMAs per cycle between bank loads. The PE
 sums are merged along a chain of tiles and leave through a 64-bit result port.
-An AXI4-Lite port configures the array and queues its work, and an IEEE 1149.1
-TAP starts memory BIST and reads its result.
+An AXI4-Lite port configures the array and queues its work. Memory BIST is
+started and read through an IEEE 1149.1 TAP and, from release 1.2, through the
+AXI4-Lite port as well.
 
 The target is ASAP7 at 900 MHz at the slow corner (SS, 0.63 V, 100 C), with hold
 closed at FF as well. A second speed grade of the same design runs clk at
-1,000 MHz, with the same RTL, outline, modes and ports. Ports, registers and the outcomes of colliding requests
-are specified in the interface document, and integration in the integration
-notes.
+1,000 MHz, with the same RTL, outline, modes and ports. Release 1.2 is made as
+an engineering change on the routed top of release 1.1 in each grade
+(section 13). Ports, registers and the outcomes of colliding requests are
+specified in the interface document, and integration in the integration notes.
 
 
 1 Structure
@@ -326,8 +328,8 @@ Sequencer               job queue, issue, spacing and result credits
 Load port               128-bit valid/ready, bank beats and stream beats
 Result buffer           16 beats in front of the 64-bit result port
 AXI4-Lite slave         protocol and the clk to axi_clk crossing
-Register block          registers, PUSH, counters and the TILE window
-MBIST controller        March C- on all eight SRAMs at once, one fail flag per SRAM
+Register block          registers, PUSH, counters, the TILE window and the CPU's MBIST request
+MBIST controller        March C- on all eight SRAMs at once, one fail flag per SRAM, run for the TAP or the CPU
 TAP                     IEEE 1149.1 controller with IDCODE, BYPASS and MBIST access
 Reset synchronizers     rst_n and axi_rst_n, each in its own domain
 ======================  ==============================================================
@@ -491,10 +493,11 @@ a one-cycle strobe, and core events reach the AXI side as sticky levels or
 counters. A crossing is closed while either side is in reset, and when it
 reopens the receiver loads the sender's current value without acting on it.
 
-jtag_tck is asynchronous. The MBIST request crosses into clk as a level through
-a two-flop synchronizer, and the MBIST status is held stable and read in
+jtag_tck is asynchronous. The TAP's MBIST request crosses into clk as a level
+through a two-flop synchronizer, and the MBIST status is held stable and read in
 jtag_tck through two-flop synchronizers, with the fail flags taken only when the
-synchronized done is set.
+synchronized done is set. The CPU's MBIST request comes from the register block
+in clk and needs no synchronizer.
 
 5.2 Resets
 ----------
@@ -515,11 +518,12 @@ Table 13. Resets
 Reset          Clears                                                       Keeps
 =============  ===========================================================  ===========================================
 rst_n          every register of the register map, queue, running job,      SRAM contents, the AXI side's own state
-               result buffer, MBIST state, all tile state and contexts
-axi_rst_n      the AXI transaction in flight (no response), the port's      every register, queued and running jobs
-               own state, irq
-jtag_trst_n    TAP state (Test-Logic-Reset) and the MBIST request,          everything in clk and axi_clk
-               so a running MBIST aborts
+               result buffer, MBIST state and the CPU's request, all tile
+               state and contexts
+axi_rst_n      the AXI transaction in flight (no response), the port's      every register, queued and running jobs,
+               own state, irq                                               MBIST runs and requests
+jtag_trst_n    TAP state (Test-Logic-Reset) and the TAP's MBIST request,    everything in clk and axi_clk, including
+               so a run that the TAP started aborts                         a run or request of the CPU
 =============  ===========================================================  ===========================================
 
 No port accepts a transfer while the logic behind it is in reset. While the core
@@ -738,14 +742,63 @@ one operation per cycle, with all-zero and all-one words::
 
     w0; up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
 
-This is 10 operations per address, 2,560 in all. A run is started and read
-through the TAP, and it starts only when the array is idle and the request has
-been seen low since the last core reset or run. On an idle array, the run
-starts at the second clk edge after the edge at which the request enters the clk
-synchronizer, and done is set at the 2,565th edge after it. The run stays
-active for 3 cycles after its last operation, while the last read is compared. While it runs, load_ready is low and no job starts. The BIST write
-data comes from one flop that fans out to all eight SRAMs and is buffered in
-the layout. The access sequence is given in the integration notes.
+This is 10 operations per address, 2,560 in all. The run stays active for 3
+cycles after its last operation, while the last read is compared. While it
+runs, load_ready is low and no job starts. The BIST write data comes from one
+flop that fans out to all eight SRAMs and is buffered in the layout.
+
+A run is requested through the TAP or, from release 1.2, by the CPU through the
+register block (section 10.3). It starts only when the array is idle and no run
+is active. On an idle array, a run requested through the TAP starts at the
+second clk edge after the edge at which the request enters the clk
+synchronizer, and done is set at the 2,565th edge after it. The delays of a run
+requested by the CPU are given in the interface document, and the access
+sequences of both requests in the integration notes.
+
+10.3 MBIST requests
+-------------------
+
+In release 1.1 the controller took only the TAP's level, which armed it once
+seen low. Release 1.2 adds the CPU's request as a command rather than a level,
+so that a CPU restarted without a reset of the array cannot leave the
+controller disarmed. Each request arms and aborts on its own, and the run
+records which request started it. Table 21 lists the five flops that the change
+adds.
+
+Table 21. Flops added in release 1.2
+
+==============  ================  ===============================================================
+Flop            Unit              Function
+==============  ================  ===============================================================
+cpu_pending     MBIST controller  the CPU's request waits for an idle array (MBIST_RESULT.PENDING)
+run_by_cpu      MBIST controller  the active run was started by the CPU
+completed       MBIST controller  a run finished without abort in the previous cycle
+IRQ_STATUS[3]   register block    BIST_DONE, set one cycle after completed
+IRQ_ENABLE[3]   register block    enable of BIST_DONE
+==============  ================  ===============================================================
+
+The register block decodes a write to MBIST_CONTROL with strobe bit 0 set and
+gives the controller a one-cycle write strobe and bit 0 of the write data. The
+controller applies these rules:
+
+* The TAP starts a run when its synchronized level is 1, it is armed, the
+  array is idle and no run is active. It is armed while its level is 0 and
+  disarmed at every start, whichever request made it.
+* A write of 1 sets cpu_pending unless the CPU's run is active. cpu_pending
+  starts a run when the array is idle and no run is active, and clears at that
+  start or at a write of 0. A write of 0 also blocks a start at its own edge.
+* At every start, run_by_cpu records whether the CPU's request made it, so a
+  start by both requests at one edge counts as the CPU's.
+* An active run aborts on a write of 0 when run_by_cpu is set, and on a low TAP
+  level when it is clear.
+* completed is set by a finish without abort, so a write of 0 at the
+  finishing edge gives an aborted run.
+
+MBIST_CONTROL reads cpu_pending, or an active run with run_by_cpu set.
+MBIST_RESULT reads done, busy, fail, cpu_pending and the synchronized TAP level
+through the existing read multiplexer, with no flops of its own. Every added
+path lies in clk, and the TAP, its request flop and the status synchronizers
+are unchanged.
 
 
 11 Sizing
@@ -777,9 +830,9 @@ Every exception of both levels stands in their constraints with its reason in
 the comment above it. The resets and the TAP reset are bounded by a maximum
 delay with no hold check, because they are asynchronous to the clocks that
 they reach. The crossings between jtag_tck and the core clocks are bounded in
-the same way, by one core period at the first synchronizer stage. Table 21
+the same way, by one core period at the first synchronizer stage. Table 22
 lists the exceptions with the endpoints that each covers in each mode, and
-Table 22 the case analyses that set each mode. A dash marks a mode in which the exception
+Table 23 the case analyses that set each mode. A dash marks a mode in which the exception
 or case analysis is not set. Both tables are generated by ``make
 exception-table`` from the constraints and the final netlists, and that target
 fails when a constraint cannot be read, when an exception has no comment or
@@ -787,10 +840,83 @@ when it matches no endpoint. They give the 900 MHz grade. The 1,000 MHz grade ha
 exceptions, with 1000 ps in place of 1111 ps wherever a bound is one core
 period.
 
-Table 21. Timing exceptions
+Table 22. Timing exceptions
 
 .. include:: generated/exceptions.inc
 
-Table 22. Case analyses
+Table 23. Case analyses
 
 .. include:: generated/case_analysis.inc
+
+
+13 Release 1.2
+==============
+
+Release 1.2 lets the processor's CPU start memory BIST and read its result over
+the AXI4-Lite port, which in the vehicle is the only port of the array that it
+reaches. It is made as a functional engineering change order (ECO) on the routed
+top of release 1.1 in each grade, so the signed-off layout is kept and only the
+new logic is placed and routed. The tile and its views, the top's ports and its
+outline do not change.
+
+13.1 Sources
+------------
+
+The RTL stays that of release 1.1, held by the lock. The change is a patch in
+``eco/`` that make applies to a copy of the RTL, and a second patch adds the
+runs of the change to a copy of the testbench. Synthesis of the patched copy,
+with the scripts and constraints of release 1.1, gives the reference netlist,
+against which the netlist of the ECO is proved equivalent.
+
+13.2 ECO stage
+--------------
+
+The layout flow has an ECO stage that starts from the routed top of its grade.
+The stage:
+
+* adds the cells of the new logic, with the register names that synthesis gives
+  them in the reference netlist,
+* places them in free sites beside the register block and the MBIST
+  controller, and moves no start cell,
+* makes the five new flops scan flops and stitches them into the top chain that
+  passes through the register block,
+* clocks them from existing leaf buffers of clk, so the clock tree keeps its
+  cells,
+* routes only the changed nets, by incremental global and detailed routing.
+
+A top chain holds about 2,400 flops, so five more lengthen one chain by about
+0.2%, and the 16 chains stay within the 2% balance of section 10.1. Every start
+cell that the change removes, including a filler or decap cell in a site that a
+new cell takes, is listed as an exception of the frozen check with its reason.
+
+13.3 Sign-off
+-------------
+
+Each grade's change has its own sign-off configuration,
+``signoff/cgra_array_eco.toml`` at 900 MHz and
+``signoff/cgra_array_1000_eco.toml`` at 1,000 MHz. Each takes the locked limits
+of its grade and adds a frozen table, which names the release 1.1 database that
+the ECO starts from and sets the change's own targets on cells added, cells
+moved and nets rerouted. Table 24 gives what the frozen table holds against
+that database.
+
+Table 24. Frozen against the release 1.1 top
+
+======================  ==========================================================
+Item                    Rule
+======================  ==========================================================
+ports                   names, pin shapes, layers and order unchanged
+outline                 unchanged
+start cells             every cell in its place, except the listed removals
+tiles and SRAM macros   unchanged in place and orientation
+clock tree              no cell added, removed or moved
+netlist                 changed only by the added cells and the nets of the changed logic
+======================  ==========================================================
+
+Every target of release 1.1 holds on the ECO's database as well: setup and
+hold in all four modes at both corners, flat timing across the hierarchy, the
+SLVT share, static IR drop, chain balance, and scan shift and MBIST on the
+final netlist. The mbist mode finds the run flag by its RTL name
+(u_mbist.active), which the change keeps, and times the new paths at the core
+clock like every other BIST path. The base of each grade is built and signed
+off first, with its recorded figures, and the ECO starts from it.
