@@ -2,8 +2,8 @@
 R18: whole sign-off of the 900 MHz grade, clean checkout
 =========================================================
 
-``make signoff THREADS=7`` ran on a clean clone of commit ff45c52 at
-``/work/release-1.1``, beside the locked limits, with an empty ``build/``. The
+``make signoff THREADS=7`` ran on a clean clone of commit ff45c52, beside the
+locked limits, with an empty ``build/``. The
 1,000 MHz grade's run (R19) started 100 s later in the same clone, into
 folders of its own. This one took 93 min 34 s. Table 1 gives each step of
 ``build/signoff/logs/summary.txt``.

@@ -5,7 +5,7 @@ R20: release 1.1, both speed grades
 Release 1.1 signs off the design in two speed grades, 900 MHz and
 1,000 MHz. Its build is that of R18 and R19: one ``make signoff`` for each
 grade, which also builds each grade's hand-off, side by side on a clean
-clone of commit ff45c52 at ``/work/release-1.1``, beside the locked limits.
+clone of commit ff45c52, beside the locked limits.
 The clone was then moved to commit 6fb909d, which adds the runs' recorded
 figures (``runs/signoff.csv``), the pictures and documents, and no change to
 the flow, the constraints or the configurations. ``make release THREADS=4``
