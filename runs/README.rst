@@ -35,4 +35,5 @@ hold is the top's.
    R18   both, 900   ff45c52      PASS      +54.1       0         +8.7       0         0      see record
    R19   both, 1000  ff45c52      PASS      +34.5       0         +7.0       0         0      see record
    R20   all four    6fb909d      release   +34.5       0         +7.0       0         0      see record
+   R21   flat, 1000  e3f5906      checks    +24.4       0         +5.3       n/a       n/a    n/a
    ====  ==========  ===========  ========  ==========  ========  =========  ========  =====  ===========

@@ -67,9 +67,33 @@ foreach index [lsort -integer [dict keys $tiles]] {
 # Port budgets count from the clock arrival of the built tree
 set ::clock_tree_built 1
 
+# The top's budgets count from the register nearest the mean clock arrival
+# (at_mean_arrival), which sign-off takes over the top's own registers, with
+# the tiles and SRAMs left out as macros. The same registers are hidden from
+# that search here while the constraints are read. The tiles' registers sit
+# earlier on the tree and would move the launch of every port budget.
+set tile_prefixes [lmap index [dict keys $tiles] { string cat [dict get $tiles $index] / }]
+proc in_tile {name} {
+  foreach prefix $::tile_prefixes {
+    if {[string first $prefix $name] == 0} { return 1 }
+  }
+  return 0
+}
+rename ::sta::all_registers ::sta::all_registers_flat
+proc ::sta::all_registers {args} {
+  lmap object [all_registers_flat {*}$args] {
+    set instance [expr {[string match *_p_Pin $object] ? [$object instance] : $object}]
+    if {[in_tile [get_full_name $instance]] || [get_property [$instance liberty_cell] is_memory]} continue
+    set object
+  }
+}
+
 sta::redirect_string_begin
-read_sdc $sdc
+set sdc_status [catch { read_sdc $sdc } sdc_error]
 set sdc_messages [sta::redirect_string_end]
+rename ::sta::all_registers {}
+rename ::sta::all_registers_flat ::sta::all_registers
+if {$sdc_status} { error $sdc_error $::errorInfo }
 puts -nonewline $sdc_messages
 foreach line [split $sdc_messages \n] {
   if {[regexp {not found|matches nothing|does nothing} $line]} {
@@ -79,6 +103,34 @@ foreach line [split $sdc_messages \n] {
 
 report_worst_slack -max
 report_worst_slack -min
+
+# Reference registers of the port budgets, with their clock arrival midway
+# between early and late, as at_mean_arrival ranks them
+puts ""
+puts [format "%-10s %-60s %10s %10s" clock "reference register" "SS (ps)" "FF (ps)"]
+foreach clock [all_clocks] {
+  if {[$clock is_virtual]} continue
+  set name [get_name $clock]
+  set keys [array names ::clock_arrival::chosen "$name,*"]
+  if {![llength $keys]} {
+    puts [format "%-10s %-60s" $name none]
+    lappend failures "constraint: the budgets of $name count from no register"
+    continue
+  }
+  set pin $::clock_arrival::chosen([lindex $keys 0])
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  set line [format "%-10s %-60s" $name [get_full_name $pin]]
+  foreach corner {slow fast} {
+    if {[dict exists $arrivals $name $corner]} {
+      append line [format " %10.1f" [expr {[dict get $arrivals $name $corner] * 1e12}]]
+    } else {
+      append line [format " %10s" none]
+    }
+  }
+  puts $line
+  if {[in_tile [get_full_name $pin]]} { lappend failures "constraint: the budgets of $name count from a tile register" }
+}
+puts ""
 
 # ----------------------------------------------------------------------------
 # Worst slack of every path through a set of pins
