@@ -190,7 +190,7 @@ tile-merge-mutant:
 # patched bench's copy of the SRAM model, which the sign-off bench does not.
 ECO_BENCH      := $(ECO_SOURCES)/tb/cgra_tb_fp.sv $(ECO_SOURCES)/tb/cgra_array_tb.sv
 ECO_SRAM_MODEL := $(ECO_SOURCES)/tb/fakeram_256x64.v
-ECO_BENCH_RUNS ?= mbist_cpu mbist_meet mbist_cpu+stuck_bank=3 mbist mbist+stuck_bank=6 axi resets
+ECO_BENCH_RUNS ?= mbist_cpu mbist_meet mbist_cpu+stuck_bank=3 mbist_meet+stuck_bank=6 mbist axi resets
 ECO_RTL_FILES   = $(BASE_RTL:%=$(ECO_SOURCES)/%) tb/cells/asap7_cells.v
 ECO_SIM        := build/checks$(GRADE_SUFFIX)_eco/bench
 
@@ -212,4 +212,4 @@ eco-bench-rtl: eco-sources
 
 eco-bench-netlist: eco-sources $(SIM_CELLS)
 	$(call require,$(TILE_SIM_NETLIST) $(TOP_SIM_NETLIST))
-	$(call eco_bench,netlist,$(SIM_CELLS) $(TILE_SIM_NETLIST) $(TOP_SIM_NETLIST))
+	$(call eco_bench,netlist,$(ECO_SOURCES)/rtl/cgra_pkg.sv $(SIM_CELLS) $(TILE_SIM_NETLIST) $(TOP_SIM_NETLIST))
