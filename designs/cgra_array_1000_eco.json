@@ -86,11 +86,8 @@
       "+test=mbist",
       "+test=axi",
       "+test=fpspecial",
-      "+test=mbist_axi",
-      "+test=mbist_meet",
-      "+test=mbist_queue",
-      "+test=mbist_resets",
-      "+test=mbist_timing"
+      "+test=mbist_cpu",
+      "+test=mbist_meet"
     ]
   },
   "spec": "doc/specification.rst",

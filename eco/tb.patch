@@ -1,13 +1,68 @@
 diff --git a/tb/cgra_array_tb.sv b/tb/cgra_array_tb.sv
-index 0bf0bb1..d184b86 100644
+index 0bf0bb1..0cd10a3 100644
 --- a/tb/cgra_array_tb.sv
 +++ b/tb/cgra_array_tb.sv
-@@ -2673,6 +2673,659 @@ module cgra_array_tb;
+@@ -240,6 +240,10 @@ module cgra_array_tb;
+ 
+   logic [63:0]  bank_word [TILES][256];
+   bit           bank_known [TILES][256];
++  int           stuck_bank;
++  int           stuck_address;
++  int           stuck_bit;
++  int           stuck_value;
+   logic [31:0]  context_word [TILES][2][16][2];
+   logic [2:0]   tile_flags_model [TILES];
+   logic [2:0]   flags_model;
+@@ -288,6 +292,12 @@ module cgra_array_tb;
+       end
+   endfunction
+ 
++  // The word that the SRAM model's +stuck_bank option spoils reads with its
++  // stuck bit, whatever was written
++  function automatic void model_stuck_bit();
++    if (stuck_bank >= 0 && stuck_bank < TILES) bank_word[stuck_bank][stuck_address & 255][stuck_bit & 63] = stuck_value[0];
++  endfunction
++
+   function automatic logic [31:0] negated(logic [31:0] value);
+     return {!value[31], value[30:0]};
+   endfunction
+@@ -727,6 +737,7 @@ module cgra_array_tb;
+   bit           read_abandoned;
+   int           core_resets;
+   longint       last_w_edge;
++  longint       last_b_edge;
+   event         ar_accepted;
+   event         w_accepted;
+   logic [31:0]  desc_cache [3];
+@@ -778,8 +789,12 @@ module cgra_array_tb;
+       if (axi_bvalid === 1'b1 && !(aw_done && w_done))
+         fail($sformatf("write %h: B valid before both AW and W were taken", address));
+       if (axi_bvalid === 1'b1) begin
+-        if (!b_seen) held_response = axi_bresp;
+-        else if (axi_bresp !== held_response) fail($sformatf("write %h: bresp changed while bready was low", address));
++        if (!b_seen) begin
++          held_response = axi_bresp;
++          last_b_edge = cycle - 1;
++        end else if (axi_bresp !== held_response) begin
++          fail($sformatf("write %h: bresp changed while bready was low", address));
++        end
+         b_seen = 1'b1;
+       end else if (b_seen) begin
+         fail($sformatf("write %h: bvalid fell before the response was taken", address));
+@@ -1113,6 +1128,7 @@ module cgra_array_tb;
+       beat.address = address;
+       load_beats.push_back(beat);
+     end
++    model_stuck_bit();
+     axi_write(REG_PUSH, $urandom, response);
+     if (!write_abandoned && response !== OKAY) fail($sformatf("load %0d push: response %0d", id, response));
+   endtask
+@@ -2673,6 +2689,685 @@ module cgra_array_tb;
      check_counters();
    endtask
  
 +  // ==========================================================================
-+  // MBIST over AXI4-Lite: fields and probes
++  // MBIST over AXI4-Lite: fields and helpers
 +  // ==========================================================================
 +
 +  localparam logic [11:0] REG_MBIST_CONTROL = 12'h060;
@@ -20,15 +75,10 @@ index 0bf0bb1..d184b86 100644
 +  localparam int          MBIST_CYCLES      = 2563;
 +  localparam int          POLL_GAP          = 20;
 +
-+  int           stuck_bank;
-+  int           stuck_address;
-+  int           stuck_bit;
-+  int           stuck_value;
 +  logic [7:0]   fail_expected;
 +  logic [31:0]  result_done;
 +  longint       irq_rise [$];
 +  bit           irq_last;
-+  int           starts_mark;
 +
 +  // Rising edges of irq, by the clk edge that raised it
 +  always begin : irq_monitor
@@ -38,53 +88,25 @@ index 0bf0bb1..d184b86 100644
 +    @(posedge clk);
 +  end
 +
-+`ifndef NETLIST
-+  // Edges of the register bus and the controller. The write edge is the one
-+  // at which the register block takes a write of 1 to MBIST_CONTROL.
-+  longint       control_edge;
-+  longint       busy_edge;
-+  longint       done_edge;
-+  longint       request_rise [$];
-+  int           mbist_starts;
-+
-+  always begin : mbist_probe
-+    logic busy_last;
-+    logic done_last;
-+    logic request_last;
-+    @(clk_sample);
-+    if (dut.u_registers.reg_valid === 1'b1 && dut.u_registers.reg_write === 1'b1 &&
-+        dut.u_registers.reg_addr === REG_MBIST_CONTROL && dut.u_registers.reg_wstrb[0] === 1'b1 &&
-+        dut.u_registers.reg_wdata[0] === 1'b1)
-+      control_edge = cycle + 1;
-+    if (dut.u_mbist.busy === 1'b1 && busy_last !== 1'b1) busy_edge = cycle;
-+    if (dut.u_mbist.done === 1'b1 && done_last !== 1'b1) done_edge = cycle;
-+    if (dut.u_registers.irq_request === 1'b1 && request_last !== 1'b1) request_rise.push_back(cycle);
-+    if (dut.u_mbist.started === 1'b1) mbist_starts++;
-+    busy_last = dut.u_mbist.busy;
-+    done_last = dut.u_mbist.done;
-+    request_last = dut.u_registers.irq_request;
-+    @(posedge clk);
-+  end
-+`endif
-+
-+  // Runs started since the mark, counted in RTL only
-+  function automatic void mark_starts();
-+`ifndef NETLIST
-+    starts_mark = mbist_starts;
-+`endif
-+  endfunction
++  // Runs are counted at the irq pin with IRQ_ENABLE[2] set, one rise for each
++  // start that finds IRQ_STATUS[2] clear. A case therefore clears that bit
++  // after every start it expects and before its next step.
++  task automatic mark_starts();
++    reg_write(REG_IRQ_STATUS, 32'h4);
++    reg_write(REG_IRQ_ENABLE, 32'h4);
++    repeat (4) @(posedge clk);
++    irq_rise.delete();
++  endtask
 +
 +  function automatic void check_starts(int expect_count, string what);
-+`ifndef NETLIST
-+    if (mbist_starts - starts_mark != expect_count)
-+      fail($sformatf("%s: %0d runs started, expected %0d", what, mbist_starts - starts_mark, expect_count));
-+`endif
++    if (irq_rise.size() != expect_count)
++      fail($sformatf("%s: %0d runs started, expected %0d", what, irq_rise.size(), expect_count));
 +  endfunction
 +
-+  // Banks after a completed run, with the stuck bit where the model has one
++  // Banks after a completed run
 +  function automatic void model_after_mbist();
 +    model_zero_banks();
-+    if (stuck_bank >= 0 && stuck_bank < TILES) bank_word[stuck_bank][stuck_address & 255][stuck_bit & 63] = stuck_value[0];
++    model_stuck_bit();
 +  endfunction
 +
 +  task automatic wait_irq(input int count, input string what, input int limit = MBIST_CYCLES + 400);
@@ -176,11 +198,20 @@ index 0bf0bb1..d184b86 100644
 +    wait_drained();
 +  endtask
 +
++  // Core, AXI and TAP resets between two parts, so that each part starts
++  // from the power-up state
++  task automatic part_reset();
++    tap_reset();
++    core_reset(12);
++    axi_reset(6);
++    repeat (12) @(posedge clk);
++  endtask
++
 +  // ==========================================================================
-+  // Run: MBIST started and read over AXI4-Lite
++  // Run mbist_cpu, part 1: start-up sequence and BIST_DONE
 +  // ==========================================================================
 +
-+  task automatic run_mbist_axi();
++  task automatic check_startup();
 +    logic [9:0] status;
 +
 +    tap_idle(1);
@@ -269,10 +300,10 @@ index 0bf0bb1..d184b86 100644
 +  endtask
 +
 +  // ==========================================================================
-+  // Run: the CPU's and the TAP's requests meeting
++  // Run mbist_meet, part 1: the CPU's and the TAP's requests
 +  // ==========================================================================
 +
-+  task automatic run_mbist_meet();
++  task automatic check_meeting();
 +    logic [9:0]  status;
 +    logic        previous;
 +    bit          busy_seen;
@@ -284,8 +315,8 @@ index 0bf0bb1..d184b86 100644
 +    mark_starts();
 +    reg_write(REG_MBIST_CONTROL, 32'h1);
 +    reg_check(REG_MBIST_RESULT, RESULT_BUSY, 32'hFFFF_FFFF, "AXI then TAP, the CPU's run");
-+    mbist_request(1'b1, previous);
 +    reg_write(REG_IRQ_STATUS, 32'h4);
++    mbist_request(1'b1, previous);
 +    reg_check(REG_MBIST_RESULT, RESULT_BUSY | RESULT_TAP, 32'hFFFF_FFFF, "AXI then TAP, TAP raised in the CPU's run");
 +    reg_check(REG_MBIST_CONTROL, 32'h1, 32'hFFFF_FFFF, "AXI then TAP, the CPU's run still going");
 +    reg_check(REG_IRQ_STATUS, 32'h0, 32'hC, "AXI then TAP, no start in the CPU's run");
@@ -293,6 +324,7 @@ index 0bf0bb1..d184b86 100644
 +    wait_control_clear("AXI then TAP");
 +    reg_check(REG_IRQ_STATUS, 32'hC, 32'hC, "AXI then TAP, the CPU's run completed and the TAP's started");
 +    reg_check(REG_MBIST_RESULT, RESULT_BUSY | RESULT_TAP, 32'hFFFF_FFFF, "AXI then TAP, the TAP's run");
++    reg_write(REG_IRQ_STATUS, 32'h4);
 +    mbist_wait_done(status, busy_seen);
 +    if (status !== {fail_expected, 2'b01}) fail($sformatf("AXI then TAP: MBIST_STATUS %b after the TAP's run", status));
 +    check_starts(2, "AXI then TAP");
@@ -303,6 +335,7 @@ index 0bf0bb1..d184b86 100644
 +    reg_write(REG_IRQ_STATUS, 32'hF);
 +    mark_starts();
 +    reg_write(REG_MBIST_CONTROL, 32'h1);
++    reg_write(REG_IRQ_STATUS, 32'h4);
 +    mbist_request(1'b1, previous);
 +    mbist_request(1'b0, previous);
 +    reg_check(REG_MBIST_RESULT, RESULT_BUSY, 32'hFFFF_FFFF, "TAP raised and dropped in the CPU's run");
@@ -312,22 +345,30 @@ index 0bf0bb1..d184b86 100644
 +    check_starts(1, "TAP dropped in the CPU's run");
 +    model_after_mbist();
 +
-+    // TAP then AXI: the CPU's request waits for the TAP's run
++    // TAP then AXI: the CPU's request waits for the TAP's run. The irq pin
++    // gives the TAP's BIST_DONE, and IRQ_STATUS[2], cleared after the TAP's
++    // start, the CPU's start.
 +    reg_write(REG_IRQ_STATUS, 32'hF);
 +    reg_write(REG_IRQ_ENABLE, 32'h8);
 +    irq_rise.delete();
-+    mark_starts();
 +    mbist_request(1'b1, previous);
 +    reg_check(REG_MBIST_RESULT, RESULT_BUSY | RESULT_TAP, 32'hFFFF_FFFF, "TAP then AXI, the TAP's run");
 +    reg_check(REG_MBIST_CONTROL, 32'h0, 32'hFFFF_FFFF, "TAP then AXI, MBIST_CONTROL in the TAP's run");
++    reg_check(REG_IRQ_STATUS, 32'h4, 32'hC, "TAP then AXI, the TAP's start");
++    reg_write(REG_IRQ_STATUS, 32'h4);
 +    reg_write(REG_MBIST_CONTROL, 32'h1);
 +    reg_check(REG_MBIST_RESULT, RESULT_PENDING | RESULT_BUSY | RESULT_TAP, 32'hFFFF_FFFF, "TAP then AXI, the CPU's request");
 +    mbist_poll("TAP then AXI");
 +    finished = cycle;
-+    if (irq_rise.size() == 0) fail("TAP then AXI: no BIST_DONE from the TAP's run");
-+    else if (finished - irq_rise[0] < MBIST_CYCLES)
-+      fail($sformatf("TAP then AXI: the CPU's run ended %0d cycles after the TAP's", finished - irq_rise[0]));
-+    check_starts(2, "TAP then AXI");
++    reg_check(REG_IRQ_STATUS, 32'hC, 32'hC, "TAP then AXI, the CPU's start");
++    if (irq_rise.size() == 0) begin
++      fail("TAP then AXI: no BIST_DONE from the TAP's run");
++    end else begin
++      if (finished - irq_rise[0] < MBIST_CYCLES)
++        fail($sformatf("TAP then AXI: the CPU's run ended %0d cycles after the TAP's", finished - irq_rise[0]));
++      if (finished - irq_rise[0] >= 2 * MBIST_CYCLES)
++        fail($sformatf("TAP then AXI: %0d cycles from the TAP's BIST_DONE to the result, more than one run", finished - irq_rise[0]));
++    end
 +    repeat (100) @(posedge clk);
 +    reg_check(REG_MBIST_RESULT, result_done | RESULT_TAP, 32'hFFFF_FFFF, "TAP then AXI, no run from the TAP still at 1");
 +    reg_write(REG_IRQ_ENABLE, 32'h0);
@@ -338,6 +379,8 @@ index 0bf0bb1..d184b86 100644
 +    reg_write(REG_IRQ_STATUS, 32'hF);
 +    mark_starts();
 +    mbist_request(1'b1, previous);
++    reg_check(REG_MBIST_RESULT, RESULT_BUSY | RESULT_TAP, 32'hFFFF_FFFF, "the TAP's run before the CPU's request");
++    reg_write(REG_IRQ_STATUS, 32'h4);
 +    reg_write(REG_MBIST_CONTROL, 32'h1);
 +    reg_check(REG_MBIST_RESULT, RESULT_PENDING | RESULT_BUSY | RESULT_TAP, 32'hFFFF_FFFF, "CPU's request in the TAP's run");
 +    reg_write(REG_MBIST_CONTROL, 32'h0);
@@ -349,7 +392,7 @@ index 0bf0bb1..d184b86 100644
 +    if (status !== {fail_expected, 2'b01}) fail($sformatf("MBIST_STATUS %b after writes of 0 in the TAP's run", status));
 +    repeat (100) @(posedge clk);
 +    reg_check(REG_MBIST_RESULT, result_done | RESULT_TAP, 32'hFFFF_FFFF, "no CPU run after the cancel");
-+    reg_check(REG_IRQ_STATUS, 32'hC, 32'hC, "IRQ_STATUS after the TAP's run");
++    reg_check(REG_IRQ_STATUS, 32'h8, 32'hC, "IRQ_STATUS after the TAP's run");
 +    check_starts(1, "cancel in the TAP's run");
 +    mbist_request(1'b0, previous);
 +    model_after_mbist();
@@ -403,17 +446,19 @@ index 0bf0bb1..d184b86 100644
 +    reg_check(REG_IRQ_STATUS, 32'h0, 32'hF, "TAP at 1 from reset, IRQ_STATUS");
 +    mark_starts();
 +    mbist_sequence("CPU with the TAP at 1 from reset");
++    reg_write(REG_IRQ_STATUS, 32'h4);
 +    repeat (200) @(posedge clk);
 +    reg_check(REG_MBIST_RESULT, result_done | RESULT_TAP, 32'hFFFF_FFFF, "TAP at 1 from reset, no run after the CPU's");
 +    check_starts(1, "TAP at 1 from reset");
 +    mbist_request(1'b0, previous);
++    reg_write(REG_IRQ_ENABLE, 32'h0);
 +  endtask
 +
 +  // ==========================================================================
-+  // Run: a CPU request behind running and queued jobs
++  // Run mbist_cpu, part 2: a request behind running and queued jobs
 +  // ==========================================================================
 +
-+  task automatic run_mbist_queue();
++  task automatic check_queue();
 +    logic [31:0] result;
 +    logic [31:0] status;
 +    int          id;
@@ -472,16 +517,17 @@ index 0bf0bb1..d184b86 100644
 +    reg_check(REG_MBIST_CONTROL, 32'd0, 32'hFFFF_FFFF, "queued request, MBIST_CONTROL after the run");
 +    reg_check(REG_IRQ_STATUS, 32'hC, 32'hC, "queued request, IRQ_STATUS after the run");
 +    check_starts(1, "queued request");
++    reg_write(REG_IRQ_ENABLE, 32'h0);
 +    wait_drained();
 +    model_after_mbist();
 +    check_banks(5);
 +  endtask
 +
 +  // ==========================================================================
-+  // Run: resets around a CPU request
++  // Run mbist_meet, part 2: resets around a CPU request
 +  // ==========================================================================
 +
-+  task automatic run_mbist_resets();
++  task automatic check_resets();
 +    logic [9:0] status;
 +    logic       previous;
 +
@@ -569,37 +615,42 @@ index 0bf0bb1..d184b86 100644
 +  endtask
 +
 +  // ==========================================================================
-+  // Run: start and done delays
++  // Run mbist_cpu, part 3: start and BIST_DONE delays at the ports
 +  // ==========================================================================
 +
-+  // Ahead 0 writes on an idle bus, 1 after a STATUS read, 2 after a window
-+  // read. The bridge hands a write to the register block two clk edges after
-+  // its W handshake, or three when a read taken one AXI cycle earlier holds
-+  // the register bus. The irq pin is registered on axi_clk, so it follows a
-+  // status bit at the next axi_clk edge, one or two clk edges later.
-+  function automatic longint pin_offset(longint offset);
-+    return offset - (offset % 2) + 2;
-+  endfunction
++  // The register block takes a write two clk edges after its W handshake on
++  // an idle bus (edge E). IRQ_STATUS[2] is set at E + 2 and IRQ_STATUS[3] at
++  // E + 2565, and the irq pin follows each at the next axi_clk edge.
++  localparam int START_IRQ_DELAY  = 6;
++  localparam int DONE_IRQ_DELAY   = 2568;
++  localparam int DONE_IRQ_AFTER_B = 2564;
 +
++  longint       idle_start_delay;
++  longint       idle_response_delay;
++
++  // Ahead 0 writes on an idle bus, 1 after a STATUS read, 2 after a window
++  // read. The irq pin moves only at axi_clk edges, so one write fixes the
++  // 2563 cycles from start to DONE to within one cycle. The STATUS read holds
++  // the write back by exactly one clk cycle, so its write is taken at the
++  // other clk phase, and the two runs together fix the distance exactly.
 +  task automatic timed_run(input int ahead);
 +    logic [31:0] data;
 +    logic [1:0]  response;
 +    longint      write_edge;
-+    longint      bridge;
-+    longint      start_pin;
-+    longint      done_pin;
++    longint      response_edge;
++    longint      start_delay;
++    longint      done_delay;
++    longint      response_delay;
++    longint      distance;
++    longint      expected_distance;
++    longint      phase;
 +    string       what;
 +
 +    what = (ahead == 0) ? "idle bus" : (ahead == 1) ? "STATUS read ahead" : "window read ahead";
 +    reg_write(REG_IRQ_STATUS, 32'hF);
 +    reg_write(REG_IRQ_ENABLE, 32'hC);
++    repeat (4) @(posedge clk);
 +    irq_rise.delete();
-+`ifndef NETLIST
-+    request_rise.delete();
-+    control_edge = -1;
-+    busy_edge = -1;
-+    done_edge = -1;
-+`endif
 +    fork
 +      begin
 +        if (ahead == 1) axi_read(REG_STATUS, data, response);
@@ -609,60 +660,98 @@ index 0bf0bb1..d184b86 100644
 +        if (ahead != 0) @(posedge axi_clk);
 +        reg_write(REG_MBIST_CONTROL, 32'h1);
 +        write_edge = last_w_edge;
++        response_edge = last_b_edge;
 +      end
 +    join
 +    wait_irq(1, {what, ", start"}, 200);
 +    reg_write(REG_IRQ_STATUS, 32'h4);
 +    wait_irq(2, {what, ", BIST_DONE"});
 +    reg_check(REG_MBIST_RESULT, result_done, 32'hFFFF_FFFF, {what, ", MBIST_RESULT"});
++    reg_check(REG_IRQ_STATUS, 32'h8, 32'hF, {what, ", IRQ_STATUS"});
 +    reg_write(REG_IRQ_ENABLE, 32'h0);
 +    model_after_mbist();
++    if (irq_rise.size() < 2) return;
 +
-+    // Port delays
-+    bridge = (ahead == 0) ? 2 : 3;
-+    if (irq_rise.size() >= 2) begin
-+      start_pin = irq_rise[0] - write_edge;
-+      done_pin = irq_rise[1] - write_edge;
-+      note($sformatf("%s: irq for the start at W + %0d, for BIST_DONE at W + %0d", what, start_pin, done_pin));
-+      if (ahead < 2 && start_pin != pin_offset(bridge + 2))
-+        fail($sformatf("%s: irq for the start at W + %0d, expected W + %0d", what, start_pin, pin_offset(bridge + 2)));
-+      if (ahead < 2 && done_pin != pin_offset(bridge + MBIST_CYCLES + 2))
-+        fail($sformatf("%s: irq for BIST_DONE at W + %0d, expected W + %0d", what, done_pin, pin_offset(bridge + MBIST_CYCLES + 2)));
-+      if (ahead == 2 && start_pin < pin_offset(bridge + 2))
-+        fail($sformatf("%s: irq for the start at W + %0d, before W + %0d", what, start_pin, pin_offset(bridge + 2)));
-+      if (done_pin - start_pin < MBIST_CYCLES - 1 || done_pin - start_pin > MBIST_CYCLES + 1)
-+        fail($sformatf("%s: irq for BIST_DONE %0d edges after the start's", what, done_pin - start_pin));
++    start_delay = irq_rise[0] - write_edge;
++    done_delay = irq_rise[1] - write_edge;
++    response_delay = response_edge - write_edge;
++    distance = irq_rise[1] - irq_rise[0];
++    phase = irq_rise[0] - response_edge;
++    note($sformatf("%s: B at W + %0d, irq for the start at W + %0d, for BIST_DONE at W + %0d (%0d after the start)",
++                   what, response_delay, start_delay, done_delay, distance));
++
++    // Idle bus, write taken at an axi_clk edge
++    if (ahead == 0) begin
++      idle_start_delay = start_delay;
++      idle_response_delay = response_delay;
++      if (start_delay != START_IRQ_DELAY)
++        fail($sformatf("%s: irq for the start at W + %0d, expected W + %0d", what, start_delay, START_IRQ_DELAY));
++      if (done_delay != DONE_IRQ_DELAY)
++        fail($sformatf("%s: irq for BIST_DONE at W + %0d, expected W + %0d", what, done_delay, DONE_IRQ_DELAY));
 +    end
 +
-+`ifndef NETLIST
-+    // Register block delays
-+    note($sformatf("%s: write taken at E = W + %0d, BUSY at E + %0d, IRQ_STATUS[2] at E + %0d, DONE at E + %0d, IRQ_STATUS[3] at E + %0d",
-+                   what, control_edge - write_edge, busy_edge - control_edge,
-+                   (request_rise.size() > 0) ? request_rise[0] - control_edge : -1, done_edge - control_edge,
-+                   (request_rise.size() > 1) ? request_rise[1] - control_edge : -1));
-+    if (control_edge < 0) fail($sformatf("%s: the register block never took the write", what));
-+    if (ahead != 0 && control_edge - write_edge <= 2) fail($sformatf("%s: the read did not hold the write back", what));
-+    if (busy_edge - control_edge != 1) fail($sformatf("%s: BUSY rose at E + %0d, expected E + 1", what, busy_edge - control_edge));
-+    if (request_rise.size() < 2) fail($sformatf("%s: %0d interrupt requests", what, request_rise.size()));
-+    else begin
-+      if (request_rise[0] - control_edge != 2)
-+        fail($sformatf("%s: IRQ_STATUS[2] set at E + %0d, expected E + 2", what, request_rise[0] - control_edge));
-+      if (request_rise[1] - control_edge != MBIST_CYCLES + 2)
-+        fail($sformatf("%s: IRQ_STATUS[3] set at E + %0d, expected E + %0d", what, request_rise[1] - control_edge, MBIST_CYCLES + 2));
++    // STATUS read ahead, write taken one clk cycle later
++    if (ahead == 1) begin
++      if (start_delay != START_IRQ_DELAY)
++        fail($sformatf("%s: irq for the start at W + %0d, expected W + %0d", what, start_delay, START_IRQ_DELAY));
++      if (done_delay != DONE_IRQ_DELAY + 2)
++        fail($sformatf("%s: irq for BIST_DONE at W + %0d, expected W + %0d", what, done_delay, DONE_IRQ_DELAY + 2));
 +    end
-+    if (done_edge - control_edge != MBIST_CYCLES + 1)
-+      fail($sformatf("%s: DONE rose at E + %0d, expected E + %0d", what, done_edge - control_edge, MBIST_CYCLES + 1));
-+`endif
++
++    // Any read ahead
++    if (ahead != 0) begin
++      if (start_delay < idle_start_delay)
++        fail($sformatf("%s: irq for the start at W + %0d, earlier than on an idle bus", what, start_delay));
++      if (response_delay <= idle_response_delay)
++        fail($sformatf("%s: B at W + %0d, the read did not hold the write back", what, response_delay));
++    end
++
++    // The start's irq follows bvalid by 2 cycles when the write is taken at
++    // an axi_clk edge and comes with it otherwise, which gives the phase of E.
++    // BIST_DONE's irq follows bvalid by 2564 cycles at either phase.
++    expected_distance = (phase == 2) ? MBIST_CYCLES - 1 : MBIST_CYCLES + 1;
++    if (phase != 0 && phase != 2)
++      fail($sformatf("%s: irq for the start %0d cycles after bvalid, expected 0 or 2", what, phase));
++    else if (distance != expected_distance)
++      fail($sformatf("%s: irq for BIST_DONE %0d cycles after the start's, expected %0d", what, distance, expected_distance));
++    if (irq_rise[1] - response_edge != DONE_IRQ_AFTER_B)
++      fail($sformatf("%s: irq for BIST_DONE %0d cycles after bvalid, expected %0d", what, irq_rise[1] - response_edge, DONE_IRQ_AFTER_B));
 +  endtask
 +
-+  task automatic run_mbist_timing();
++  task automatic check_delays();
 +    for (int ahead = 0; ahead < 3; ahead++) timed_run(ahead);
++  endtask
++
++  // ==========================================================================
++  // Runs mbist_cpu and mbist_meet
++  // ==========================================================================
++
++  task automatic run_mbist_cpu();
++    check_startup();
++    part_reset();
++    check_queue();
++    part_reset();
++    check_delays();
++  endtask
++
++  task automatic run_mbist_meet();
++    check_meeting();
++    part_reset();
++    check_resets();
 +  endtask
 +
    // ==========================================================================
    // Main
    // ==========================================================================
-@@ -2741,7 +3394,13 @@ module cgra_array_tb;
+@@ -2728,6 +3423,7 @@ module cgra_array_tb;
+     read_abandoned = 1'b0;
+     core_resets = 0;
+     last_w_edge = 0;
++    last_b_edge = 0;
+     entry_count = 0;
+     jobs_completed = 0;
+     traffic_stop = 1'b1;
+@@ -2741,7 +3437,17 @@ module cgra_array_tb;
        int seed;
        if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
      end
@@ -673,44 +762,23 @@ index 0bf0bb1..d184b86 100644
 +    if (!$value$plusargs("stuck_value=%d", stuck_value)) stuck_value = 1;
 +    fail_expected = (stuck_bank >= 0 && stuck_bank < TILES) ? 8'(1 << stuck_bank) : 8'd0;
 +    result_done = {22'd0, fail_expected, 2'b01};
-+    watchdog_us = (test_name == "mbist" || (test_name.len() > 6 && test_name.substr(0, 5) == "mbist_")) ? 60.0 : 30.0;
++    case (test_name)
++      "mbist", "mbist_cpu": watchdog_us = 60.0;
++      "mbist_meet":         watchdog_us = 120.0;
++      default:              watchdog_us = 30.0;
++    endcase
      fork
        begin
          #(watchdog_us * 1000.0);
-@@ -2763,17 +3422,22 @@ module cgra_array_tb;
-     result_stall_percent = (test_name == "beamforming" || test_name == "contexts") ? 30 : 0;
- 
-     case (test_name)
--      "workload":    run_workload();
--      "beamforming": run_beamforming();
--      "stalls":      run_stalls();
--      "short":       run_short();
--      "ordering":    run_ordering();
--      "contexts":    run_contexts();
--      "resets":      run_resets();
--      "mbist":       run_mbist();
--      "axi":         run_axi();
--      "fpspecial":   run_fpspecial();
--      default:       fail($sformatf("no run named %s", test_name));
-+      "workload":     run_workload();
-+      "beamforming":  run_beamforming();
-+      "stalls":       run_stalls();
-+      "short":        run_short();
-+      "ordering":     run_ordering();
-+      "contexts":     run_contexts();
-+      "resets":       run_resets();
-+      "mbist":        run_mbist();
-+      "axi":          run_axi();
-+      "fpspecial":    run_fpspecial();
-+      "mbist_axi":    run_mbist_axi();
-+      "mbist_meet":   run_mbist_meet();
-+      "mbist_queue":  run_mbist_queue();
-+      "mbist_resets": run_mbist_resets();
-+      "mbist_timing": run_mbist_timing();
-+      default:        fail($sformatf("no run named %s", test_name));
+@@ -2773,6 +3479,8 @@ module cgra_array_tb;
+       "mbist":       run_mbist();
+       "axi":         run_axi();
+       "fpspecial":   run_fpspecial();
++      "mbist_cpu":   run_mbist_cpu();
++      "mbist_meet":  run_mbist_meet();
+       default:       fail($sformatf("no run named %s", test_name));
      endcase
  
-     // Nothing left over
 diff --git a/tb/fakeram_256x64.v b/tb/fakeram_256x64.v
 index 6b16377..9fba4e2 100644
 --- a/tb/fakeram_256x64.v
