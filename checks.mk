@@ -8,42 +8,50 @@ CHECKS       := build/checks$(GRADE_SUFFIX)$(ECO_SUFFIX)
 FLAT_MODES   ?= func shift capture mbist
 
 # ----------------------------------------------------------------------------
-# Flat timing, one session a mode with both corners
+# Flat timing, one session a mode and corner
 # ----------------------------------------------------------------------------
 
-# One session a mode, so that make -j runs the modes side by side. A mode's
-# log is written whatever its verdict, and the summary reads every log.
-FLAT_LOGS := $(FLAT_MODES:%=$(CHECKS)/flat_%.log)
+# One session a mode and corner, so that make -j runs them side by side. A
+# session's log is written whatever its verdict, and the summary reads every
+# log.
+FLAT_CORNERS := slow fast
+FLAT_LOGS    := $(foreach mode,$(FLAT_MODES),$(FLAT_CORNERS:%=$(CHECKS)/flat_$(mode)_%.log))
 
 flat-timing: $(FLAT_LOGS)
-	@status=0; for mode in $(FLAT_MODES); do \
-	  sed -n '/^Flat timing/,$$p' $(CHECKS)/flat_$$mode.log | grep -v '^Warning'; \
-	  tail -1 $(CHECKS)/flat_$$mode.log | grep -qx PASS || { echo "flat timing $$mode: see $(CHECKS)/flat_$$mode.log"; status=1; }; \
+	@status=0; for log in $(FLAT_LOGS); do \
+	  sed -n '/^Flat timing/,$$p' $$log | grep -v '^Warning'; \
+	  tail -1 $$log | grep -qx PASS || { echo "flat timing: see $$log"; status=1; }; \
 	done; exit $$status
 
 # The grade's final netlists, parasitics and mode files
 FLAT_INPUTS = TILE_NETLIST=$(TILE_FINAL)/cgra_tile.v TILE_SPEF=$(TILE_FINAL)/cgra_tile.spef \
               TOP_NETLIST=$(TOP)/final/cgra_array.v TOP_SPEF=$(TOP)/final/cgra_array.spef
 
+# flat_MODE_CORNER.log
 $(CHECKS)/flat_%.log: FORCE
 	@mkdir -p $(CHECKS)
-	-@MODE=$* FLAT_SDC=$(TOP_SDC_DIR)/$*.sdc $(FLAT_INPUTS) sta -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $@ 2>&1
+	-@MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) \
+	  FLAT_SDC=$(TOP_SDC_DIR)/$(firstword $(subst _, ,$*)).sdc $(FLAT_INPUTS) \
+	  sta -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $@ 2>&1
 
 # The same script on func constraints that no path meets must fail on setup
-# and hold, over the whole array and on the links between tiles.
+# at SS and on hold at FF, over the whole array and on the links between
+# tiles.
 FLAT_NEGATIVE_SDC ?= tests/cases/flat_func_tight.sdc
 
 flat-timing-negative:
 	@mkdir -p $(CHECKS)
-	@MODE=func FLAT_SDC=$(FLAT_NEGATIVE_SDC) $(FLAT_INPUTS) sta -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl \
-	  > $(CHECKS)/flat_negative.log 2>&1; \
-	log=$(CHECKS)/flat_negative.log; status=0; \
-	grep '^FAIL ' $$log | head -8; \
-	for expected in 'all paths: slow max' 'all paths: fast min' '(chain|nbr|ready) .*: max slack' '(chain|nbr|ready) .*: min slack'; do \
-	  grep -Eq "^FAIL  $$expected" $$log || { echo "flat timing missed: $$expected"; status=1; }; \
+	@status=0; for check in slow:max fast:min; do \
+	  corner=$${check%:*}; side=$${check#*:}; log=$(CHECKS)/flat_negative_$$corner.log; \
+	  MODE=func CORNER=$$corner FLAT_SDC=$(FLAT_NEGATIVE_SDC) $(FLAT_INPUTS) \
+	    sta -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $$log 2>&1; \
+	  grep '^FAIL ' $$log | head -4; \
+	  for expected in "all paths: $$corner $$side" "(chain|nbr|ready) .*: $$side slack"; do \
+	    grep -Eq "^FAIL  $$expected" $$log || { echo "flat timing missed: $$expected"; status=1; }; \
+	  done; \
+	  tail -1 $$log | grep -qx FAIL || { echo "flat timing did not fail, see $$log"; status=1; }; \
+	  if grep -Eq 'does not exist|^FAIL  constraint' $$log; then echo "flat timing failed on its inputs, see $$log"; status=1; fi; \
 	done; \
-	tail -1 $$log | grep -qx FAIL || { echo "flat timing did not fail, see $$log"; status=1; }; \
-	if grep -Eq 'does not exist|^FAIL  constraint' $$log; then echo "flat timing failed on its inputs, see $$log"; status=1; fi; \
 	test $$status = 0 && echo "flat timing rejected $(FLAT_NEGATIVE_SDC)"; exit $$status
 
 # ----------------------------------------------------------------------------

@@ -14,6 +14,10 @@ set sdc          [expr {[info exists ::env(FLAT_SDC)]     ? $::env(FLAT_SDC)    
 
 set failures {}
 
+proc corner_label {corner} {
+  return [expr {$corner eq "slow" ? "SS" : "FF"}]
+}
+
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
@@ -26,8 +30,17 @@ foreach file [list $tile_netlist $tile_spef $top_netlist $top_spef $sdc $lib_dir
   }
 }
 
-define_corners slow fast
-foreach corner {slow fast} {
+# One corner a session, as sign-off times them. With both in one session the
+# fast corner lost the wire capacitance of each SPEF read once, and one
+# reference register had to serve both corners (R21).
+set corners [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+if {[llength $corners] != 1 || $corners ni {slow fast}} {
+  puts "flat timing: CORNER is slow or fast, not $corners"
+  puts "FAIL"
+  exit 1
+}
+define_corners {*}$corners
+foreach corner $corners {
   foreach file [concat $libraries($corner,LVT) $libraries($corner,SLVT) $libraries($corner,RVT)] {
     read_liberty -corner $corner $file
   }
@@ -54,7 +67,7 @@ if {[dict size $tiles] != 8} {
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# ASAP7 has one set of extraction rules, so each SPEF serves both corners
+# ASAP7 has one set of extraction rules, so each SPEF serves every corner
 read_spef $top_spef
 foreach index [lsort -integer [dict keys $tiles]] {
   read_spef -path [dict get $tiles $index] $tile_spef
@@ -107,7 +120,7 @@ report_worst_slack -min
 # Reference registers of the port budgets, with their clock arrival midway
 # between early and late, as at_mean_arrival ranks them
 puts ""
-puts [format "%-10s %-60s %10s %10s" clock "reference register" "SS (ps)" "FF (ps)"]
+puts [format "%-10s %-60s %10s" clock "reference register" "[corner_label $corners] (ps)"]
 foreach clock [all_clocks] {
   if {[$clock is_virtual]} continue
   set name [get_name $clock]
@@ -120,7 +133,7 @@ foreach clock [all_clocks] {
   set pin $::clock_arrival::chosen([lindex $keys 0])
   set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
   set line [format "%-10s %-60s" $name [get_full_name $pin]]
-  foreach corner {slow fast} {
+  foreach corner $corners {
     if {[dict exists $arrivals $name $corner]} {
       append line [format " %10.1f" [expr {[dict get $arrivals $name $corner] * 1e12}]]
     } else {
@@ -198,9 +211,9 @@ set rows {}
 set ends {}
 puts ""
 puts "Flat timing of cgra_array, mode $mode, worst slack in ps"
-puts [format "%-28s %10s %10s %10s %10s" "all paths" "setup SS" "hold SS" "setup FF" "hold FF"]
+puts [format "%-28s %10s %10s" "all paths" "setup [corner_label $corners]" "hold [corner_label $corners]"]
 set line [format "%-28s" ""]
-foreach corner {slow fast} {
+foreach corner $corners {
   foreach side {max min} {
     set path_ends [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack]
     if {![llength $path_ends]} {
@@ -242,7 +255,7 @@ foreach row $rows {
   foreach side {max min} {
     if {[dict exists $slacks $side]} {
       lassign [dict get $slacks $side] slack corner
-      append line [format " %10.1f %7s" $slack [expr {$corner eq "slow" ? "SS" : "FF"}]]
+      append line [format " %10.1f %7s" $slack [corner_label $corner]]
       if {$slack < 0} { lappend failures "$name: $side slack $slack ps" }
     } else {
       append line [format " %10s %7s" none ""]
@@ -267,9 +280,9 @@ set tile_loads {}
 foreach index [lsort -integer [dict keys $tiles]] {
   lappend tile_loads {*}[port_loads [dict get $tiles $index] $tile_inputs]
 }
-foreach {side corner label} {max slow "setup at SS" min fast "hold at FF"} {
-  puts "Worst $label through a tile input pin"
-  report_checks -path_delay $side -scenes $corner -through $tile_loads -fields {fanout} -digits 1
+foreach {side label} {max setup min hold} {
+  puts "Worst $label at [corner_label $corners] through a tile input pin"
+  report_checks -path_delay $side -scenes $corners -through $tile_loads -fields {fanout} -digits 1
 }
 
 foreach failure $failures { puts "FAIL  $failure" }
