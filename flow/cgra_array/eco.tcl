@@ -26,7 +26,7 @@ set start_cells [dict create]
 set start_fillers {}
 foreach inst [$block getInsts] {
   set cell [[$inst getMaster] getName]
-  dict set start_cells [$inst getName] [list $cell [$inst getLocation] [$inst getPlacementStatus]]
+  dict set start_cells [$inst getName] [list $cell [$inst getLocation] [$inst getPlacementStatus] [$inst getOrient]]
   if {[string match FILLER* $cell]} {
     lappend start_fillers [list [$inst getName] $cell [$inst getLocation] [$inst getOrient]]
   }
@@ -83,11 +83,14 @@ set replaced {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $start_cells $name]} continue
-  lassign [dict get $start_cells $name] cell location status
+  lassign [dict get $start_cells $name] cell location status orient
   if {[string match FILLER* $cell]} continue
   if {[[$inst getMaster] getName] ne $cell} {
     lappend replaced $inst
     continue
+  }
+  if {[$inst getOrient] ne $orient} {
+    $inst setOrient $orient
   }
   if {[$inst getLocation] ne $location} {
     $inst setLocation {*}$location
@@ -142,9 +145,12 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -d
 # ----------------------------------------------------------------------------
 
 # Start cells are held, so that repair sizes and buffers only the new logic
-# and the nets that it drives or reads. Hold is left to the start's buffers:
-# with scan_en and test_mode free, this session sees hold misses of scan
-# paths that no sign-off mode has, and repairing those took 542 buffers.
+# and the nets that it drives or reads. A new gate can drive a long start
+# net, whose slew repair_design mends.
+
+# Hold is left to the start's buffers. With scan_en and test_mode free, this
+# session sees hold misses of scan paths that no sign-off mode has, and
+# repairing those took 542 buffers.
 set held {}
 foreach inst [$block getInsts] {
   if {[dict exists $start_cells [$inst getName]] && ![string match FILLER* [[$inst getMaster] getName]]} {
@@ -152,6 +158,7 @@ foreach inst [$block getInsts] {
   }
 }
 set_dont_touch [get_cells $held]
+repair_design
 repair_timing -setup -setup_margin 10
 unset_dont_touch [get_cells $held]
 foreach inst [$block getInsts] {
@@ -162,6 +169,9 @@ foreach inst [$block getInsts] {
 }
 set result [follow_edits -detailed]
 puts "eco: after repair $result"
+if {[dict get $result violations] > 0} {
+  puts "eco: [finish_route] router markers left after mending"
+}
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/eco_setup_repaired.rpt
 
 foreach inst [$block getInsts] {
