@@ -3,7 +3,7 @@
 # ============================================================================
 
 .PHONY: ci ci-quick ci-model ci-docs ci-gate-tile ci-signoff-tile ci-signoff-array \
-        ci-early-tile ci-early-array ci-grade-1000
+        ci-early-tile ci-early-array ci-grade-1000 ci-signoff-eco ci-signoff-eco-1000
 
 CI_OUT   := build/signoff/ci
 CI_CORES ?= 5
@@ -56,6 +56,14 @@ ci-grade-1000:
 	signoff run signoff/cgra_tile_1000.toml --only lock,design --out $(CI_OUT)/cgra_tile_1000 -j 2
 	signoff run signoff/cgra_array_1000.toml --only lock,design --out $(CI_OUT)/cgra_array_1000 -j 2
 
+# The ECO's configurations read the patched copies of the RTL and bench
+ci-signoff-eco: eco-sources
+	signoff run signoff/cgra_array_eco.toml --only lock,design,bench,mutants --out $(CI_OUT)/cgra_array_eco -j $(CI_CORES)
+
+ci-signoff-eco-1000: eco-sources
+	signoff run signoff/cgra_array_1000_eco.toml --only lock,design,bench,mutants --out $(CI_OUT)/cgra_array_1000_eco \
+	  -j $(CI_CORES)
+
 ci-early-tile: $(TILE)/gplace.odb
 	signoff run signoff/cgra_tile.toml --early $(TILE)/gplace.def --out $(CI_OUT)/cgra_tile.early -j 2
 
@@ -70,4 +78,6 @@ ci-quick: ci-model ci-docs ci-tile ci-gate-tile ci-equiv mutant-proofs mutant-pr
           tile-merge tile-merge-mutant
 
 ci: ci-quick
-	$(MAKE) -j 4 --output-sync=target ci-signoff-array ci-signoff-tile ci-early-tile ci-early-array ci-grade-1000
+	$(MAKE) eco-sources
+	$(MAKE) -j 6 --output-sync=target ci-signoff-array ci-signoff-tile ci-early-tile ci-early-array ci-grade-1000 \
+	  ci-signoff-eco ci-signoff-eco-1000

@@ -147,7 +147,8 @@ $(HANDOFF)/README.rst: $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES) scripts/handof
 signoff:
 	scripts/signoff_all.sh $(THREADS) $(GRADE)
 
-# The release bars on both levels, side by side, after make signoff. Each
+# The release bars on both levels and the ECO top, side by side, after make
+# signoff. Each
 # run writes to a folder of its own, so the whole run's reports stay.
 .PHONY: release
 
@@ -157,11 +158,13 @@ release:
 	@mkdir -p $(RELEASE_LOGS)
 	signoff run signoff/cgra_tile$(GRADE_SUFFIX).toml --release --out build/signoff/cgra_tile$(GRADE_SUFFIX).release \
 	  -j $(THREADS) > $(RELEASE_LOGS)/release-tile.log 2>&1 & tile=$$!; \
+	signoff run signoff/cgra_array$(GRADE_SUFFIX)_eco.toml --release --out build/signoff/cgra_array$(GRADE_SUFFIX)_eco.release \
+	  -j $(THREADS) > $(RELEASE_LOGS)/release-eco.log 2>&1 & eco=$$!; \
 	signoff run signoff/cgra_array$(GRADE_SUFFIX).toml --release --out build/signoff/cgra_array$(GRADE_SUFFIX).release \
 	  -j $(THREADS) > $(RELEASE_LOGS)/release-top.log 2>&1; top=$$?; \
-	wait $$tile; tile=$$?; \
-	tail -n 1 $(RELEASE_LOGS)/release-tile.log $(RELEASE_LOGS)/release-top.log; \
-	test $$tile -eq 0 -a $$top -eq 0
+	wait $$tile; tile=$$?; wait $$eco; eco=$$?; \
+	tail -n 1 $(RELEASE_LOGS)/release-tile.log $(RELEASE_LOGS)/release-top.log $(RELEASE_LOGS)/release-eco.log; \
+	test $$tile -eq 0 -a $$top -eq 0 -a $$eco -eq 0
 
 # ----------------------------------------------------------------------------
 # Pictures for the documents, drawn from the routed DEFs

@@ -55,11 +55,10 @@ tile_job=$!
 
 own_threads=$(( threads / 2 > 1 ? threads / 2 : 1 ))
 step top-flow make gds-top views-top check-top GRADE=$grade THREADS=$own_threads || failures=$((failures + 1))
-step handoff make handoff GRADE=$grade THREADS=$own_threads || failures=$((failures + 1))
 step check-scan-chains make check-scan-chains GRADE=$grade || failures=$((failures + 1))
 step netlist-sims make -k scan-tile xcheck-tile scan-top xcheck-top mbist-netlist GRADE=$grade THREADS=$own_threads \
   || failures=$((failures + 1))
-step flat-timing make -k -j 4 flat-timing GRADE=$grade THREADS=1 || failures=$((failures + 1))
+step flat-timing make -k -j 2 flat-timing GRADE=$grade THREADS=2 || failures=$((failures + 1))
 step view-timing make check-view-timing GRADE=$grade THREADS=$own_threads || failures=$((failures + 1))
 wait $tile_job || failures=$((failures + 1))
 
@@ -67,21 +66,23 @@ wait $tile_job || failures=$((failures + 1))
 # Top sign-off
 # ----------------------------------------------------------------------------
 
-step signoff-top signoff run signoff/cgra_array$suffix.toml --out build/signoff/cgra_array$suffix -j "$threads" --record \
-  || failures=$((failures + 1))
+step signoff-top signoff run signoff/cgra_array$suffix.toml --out build/signoff/cgra_array$suffix -j "$threads" --record &
+top_job=$!
+
+# ----------------------------------------------------------------------------
+# ECO of release 1.2 on the routed top, its own checks beside the top's
+# sign-off, then its sign-off
+# ----------------------------------------------------------------------------
+
+step eco-flow make gds-top views-top check-top ECO=1 GRADE=$grade THREADS=$own_threads || failures=$((failures + 1))
+step handoff make handoff GRADE=$grade THREADS=$own_threads || failures=$((failures + 1))
+step eco-sims make -k scan-top xcheck-top mbist-netlist eco-bench-rtl eco-bench-netlist ECO=1 GRADE=$grade \
+  THREADS=$own_threads || failures=$((failures + 1))
+step eco-flat-timing make -k -j 2 flat-timing ECO=1 GRADE=$grade THREADS=2 || failures=$((failures + 1))
+wait $top_job || failures=$((failures + 1))
 
 # The target checks read the top's IR drop from its sign-off report
 step check-targets make check-targets GRADE=$grade THREADS=$threads || failures=$((failures + 1))
-
-# ----------------------------------------------------------------------------
-# ECO of release 1.2 on the signed-off top, its checks and sign-off
-# ----------------------------------------------------------------------------
-
-step eco-flow make gds-top views-top check-top ECO=1 GRADE=$grade THREADS=$threads || failures=$((failures + 1))
-step eco-handoff make handoff GRADE=$grade THREADS=$own_threads || failures=$((failures + 1))
-step eco-sims make -k scan-top xcheck-top mbist-netlist eco-bench-rtl eco-bench-netlist ECO=1 GRADE=$grade \
-  THREADS=$own_threads || failures=$((failures + 1))
-step eco-flat-timing make -k -j 4 flat-timing ECO=1 GRADE=$grade THREADS=1 || failures=$((failures + 1))
 step signoff-eco signoff run signoff/cgra_array${suffix}_eco.toml --out build/signoff/cgra_array${suffix}_eco -j "$threads" \
   --record || failures=$((failures + 1))
 step eco-check-targets make check-targets ECO=1 GRADE=$grade THREADS=$threads || failures=$((failures + 1))

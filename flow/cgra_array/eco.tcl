@@ -144,9 +144,9 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -d
 # Repair of the changed logic
 # ----------------------------------------------------------------------------
 
-# Start cells are held, so that repair sizes and buffers only the new logic
-# and the nets that it drives or reads. A new gate can drive a long start
-# net, whose slew repair_design mends.
+# Start cells, and the nets that reach no new cell, are held, so that repair
+# sizes and buffers only the new logic and the nets that it drives or reads.
+# A new gate can drive a long start net, whose slew repair_design mends.
 
 # Hold is left to the start's buffers. With scan_en and test_mode free, this
 # session sees hold misses of scan paths that no sign-off mode has, and
@@ -157,9 +157,27 @@ foreach inst [$block getInsts] {
     lappend held [$inst getName]
   }
 }
+set changed {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]]} continue
+  foreach pin [$inst getITerms] {
+    if {[$pin getNet] ne "NULL" && ![$pin isSpecial]} {
+      dict set changed [[$pin getNet] getName] 1
+    }
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $changed [$net getName]]} {
+    lappend held_nets [$net getName]
+  }
+}
+puts "eco: repair on [dict size $changed] nets of new cells, [llength $held_nets] nets held"
 set_dont_touch [get_cells $held]
+set_dont_touch [get_nets $held_nets]
 repair_design
 repair_timing -setup -setup_margin 10
+unset_dont_touch [get_nets $held_nets]
 unset_dont_touch [get_cells $held]
 foreach inst [$block getInsts] {
   if {[dict exists $start_cells [$inst getName]]} continue
