@@ -43,6 +43,19 @@ report = "build/signoff/cgra_tile_1000/report.json"
 [frozen]
 start = "build/cgra_array_1000/final/cgra_array.def"
 keep  = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# The start cells that the change removes (the gates of the old request,
+# abort and read-multiplexer logic that the patched netlist replaces) and
+# the five new registers on an existing clk leaf, as the ECO stage's record
+# (reports/eco_changes.rpt) lists them
+except = [
+  "_17364_", "_17367_", "_18898_", "_18909_", "_18927_", "_18953_", "_18954_", "_18955_",
+  "_18956_", "_18957_", "_18959_", "_18961_", "_18962_", "_18963_", "_18978_", "_18986_",
+  "_18992_", "_19003_", "_22149_", "_25144_", "_25145_", "_25675_", "_25676_", "_25677_",
+  "_25720_", "_25721_", "rebuffer1404", "rebuffer2152", "rebuffer2154", "hold7813",
+  "u_mbist.completed$_DFF_P_", "u_mbist.cpu_pending$_DFFE_PP_", "u_mbist.run_by_cpu$_DFFE_PP_",
+  "u_registers.irq_enable[3]$_DFFE_PP_", "u_registers.irq_status[3]$_DFF_P_"
+]
+reason = "the ECO replaces the MBIST request and abort logic and the register read multiplexer, and its five new registers join an existing leaf of the clk tree"
 
 # Scan
 [[inserted]]

@@ -43,6 +43,20 @@ report = "build/signoff/cgra_tile/report.json"
 [frozen]
 start = "build/cgra_array/final/cgra_array.def"
 keep  = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# The start cells that the change removes (the gates of the old request,
+# abort and read-multiplexer logic that the patched netlist replaces) and
+# the five new registers on an existing clk leaf, as the ECO stage's record
+# (reports/eco_changes.rpt) lists them
+except = [
+  "_18915_", "_18924_", "_18945_", "_18951_", "_18952_", "_18959_", "_18963_", "_18964_",
+  "_18966_", "_18973_", "_18974_", "_18975_", "_18976_", "_18977_", "_18979_", "_18980_",
+  "_18982_", "_18983_", "_18995_", "_19012_", "_19022_", "_22185_", "_22186_", "_22188_",
+  "_22190_", "_22192_", "_25176_", "_25733_", "_25772_", "rebuffer2182", "rebuffer2183",
+  "rebuffer2265", "rebuffer4150", "u_mbist.completed$_DFF_P_", "u_mbist.cpu_pending$_DFFE_PP_",
+  "u_mbist.run_by_cpu$_DFFE_PP_", "u_registers.irq_enable[3]$_DFFE_PP_",
+  "u_registers.irq_status[3]$_DFF_P_"
+]
+reason = "the ECO replaces the MBIST request and abort logic and the register read multiplexer, and its five new registers join an existing leaf of the clk tree"
 
 # Scan
 [[inserted]]
