@@ -189,3 +189,14 @@ doc-images:
 	  -rd title="cgra_tile, $(GRADE_NAME) grade: cells by unit" -rd lef_files="$(PICTURE_LEFS)" \
 	  -r flow/lib/doc_picture.py > $(TILE)/logs/doc_image.log 2>&1 || (tail -5 $(TILE)/logs/doc_image.log; exit 1)
 	@tail -qn1 $(TOP)/logs/doc_image.log $(TILE)/logs/doc_image.log
+
+# The ECO's added cells over the start layout, with ECO=1
+.PHONY: doc-image-eco
+
+doc-image-eco:
+	@test -n "$(ECO_SUFFIX)" || { echo "doc-image-eco draws the ECO top: give ECO=1"; exit 1; }
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd def_file=$(TOP)/final/cgra_array.def \
+	  -rd changes_file=$(TOP)/reports/eco_changes.rpt -rd png_file=doc/images/cgra_array$(GRADE_SUFFIX)_eco.png \
+	  -rd width=640 -rd lef_files="$(PICTURE_LEFS) $(TILE_VIEWS)/cgra_tile.lef $(SRAM_LEF)" \
+	  -r flow/lib/eco_picture.py > $(TOP)/logs/doc_image.log 2>&1 || (tail -5 $(TOP)/logs/doc_image.log; exit 1)
+	@tail -n1 $(TOP)/logs/doc_image.log

@@ -7,8 +7,7 @@ FF on the load port's inputs (``load_data[123]`` into
 ``u_load_port.g_slot[0].slot_beat[123]``), and the top's sign-off gives
 +7.0 ps on the same path. R19 left open how much of the 6.2 ps comes from
 the register that the port budgets count from. All sessions below read the
-frozen release 1.1 databases (``/var/cache/hayange/rel11/build``) in func
-mode. Flat sessions ran with ``sta -threads 4``, two at a time, in 8 to 9
+release 1.1 databases of R18 and R19 in func mode. Flat sessions ran with ``sta -threads 4``, two at a time, in 8 to 9
 min each (the measuring lines added 3 min) and 4.6 GB.
 
 1 Reference registers
@@ -159,31 +158,43 @@ fails when a clock counts from no register or from a tile register. The
 flat check in every mode reads the same ``scripts/flat_timing.tcl``, and
 the view check (R15) already counted from the top's registers.
 
-The parasitics are not fixed here. Reading the top's SPEF once for each
-corner (``read_spef -corner``) corrects the top alone (Table 3), but in the
-flat session the eight reads of the tiles' SPEF with ``-path`` and
-``-corner`` left the top's nets without parasitics. The reference arrival
-fell to 204.3 ps at SS and 119.8 ps at FF, and hold to -94.3 ps, with or
-without ``-name``. The proposed fix is one flat session for each mode and
-corner, with ``define_corners`` naming that corner only, as sign-off does.
-This removes the 1.4 ps and the 0.6 ps together, at twice the sessions
-(about 4.6 GB and 8 min each). It needs only ``checks.mk`` and the script,
-and no change to the layout or the constraints.
+Reading the top's SPEF once for each corner (``read_spef -corner``)
+corrects the top alone (Table 3), but in the flat session the eight reads
+of the tiles' SPEF with ``-path`` and ``-corner`` left the top's nets
+without parasitics. The reference arrival fell to 204.3 ps at SS and
+119.8 ps at FF, and hold to -94.3 ps, with or without ``-name``. The check
+therefore now runs one session for each mode and corner, with
+``define_corners`` naming that corner alone, as sign-off does
+(``CORNER=slow`` or ``fast``, ``build/checks*/flat_MODE_CORNER.log``). This
+removes the 1.4 ps and the 0.6 ps together, at twice the sessions (about
+4.6 GB and 7 min each). Table 5 gives the result on the same databases.
+
+.. table:: Table 5. Flat worst slack, func mode, 1,000 MHz, one corner a session, ps
+
+   ============  ==========  =================================================
+   Check         Slack       Reference register (arrival)
+   ============  ==========  =================================================
+   setup SS      +24.4       u_result_buffer.tail[3] (339.2)
+   hold SS       +17.6       u_result_buffer.tail[3] (339.2)
+   setup FF      +228.5      u_spine.u_centre_data.g_stages.stage[2][15] (206.3)
+   hold FF       +7.3        u_spine.u_centre_data.g_stages.stage[2][15] (206.3)
+   ============  ==========  =================================================
+
+Flat hold at FF on ``load_data[123]`` is now +7.3 ps against the top's
+sign-off +7.0 ps. The remaining 0.3 ps is the flow's SPEF against the
+sign-off's own extraction (Table 4), which the flat check does not redo.
 
 5 Negative test and what was not run
 =====================================
 
-``make flat-timing-negative GRADE=1000 THREADS=4`` with the new script
-still rejects ``tests/cases/flat_func_tight.sdc``. It fails on setup and
-hold over the whole array (-434.6 ps and -174.4 ps at SS, -229.4 ps and
--186.7 ps at FF) and on the links between tiles (chain 0 to 1, -2.9 ps of
-setup and -95.4 ps of hold), and it counts from ``u_result_buffer.tail[3]``
-as the func session does.
+``make flat-timing-negative GRADE=1000`` with one corner a session still
+rejects ``tests/cases/flat_func_tight.sdc``. At SS it fails on setup and
+hold over the whole array (-434.6 ps and -174.4 ps) and on the links
+between tiles (chain 0 to 1, -2.9 ps of setup), and at FF on hold.
 
-The 900 MHz grade was not run again. In release 1.1 its flat worst hold in
-func, capture and mbist is a register path (+8.4 ps at FF, into
+The 900 MHz grade was not measured apart. In release 1.1 its flat worst
+hold in func, capture and mbist is a register path (+8.4 ps at FF, into
 ``u_spine.g_bank[7].lane_word[25]/SI``), and only shift has its worst hold
 on a port (``axi_araddr[9]``, +9.8 ps at FF), on axi_clk, whose registers
-are all in the top. Shift at 1,000 MHz (worst hold +9.5 ps at FF on
-``axi_wdata[27]``, also axi_clk) was not run again either, and neither was
-``make flat-timing`` as a whole.
+are all in the top. Both grades' whole runs of release 1.2 (R23) run the
+check in every mode at both corners.
