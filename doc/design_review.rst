@@ -188,7 +188,7 @@ Table 1. Review findings
 |       |          |                                            | array testbench cannot show it. The  |                      |
 |       |          |                                            | RTL is unchanged.                    |                      |
 +-------+----------+--------------------------------------------+--------------------------------------+----------------------+
-| EM-1  | high     | The CPU's request was planned as a level   | The CPU's request is a command. A    | mbist_resets         |
+| EM-1  | high     | The CPU's request was planned as a level   | The CPU's request is a command. A    | mbist_meet           |
 |       |          | that the CPU raised and later lowered. A   | write of 1 sets a pending flag that  |                      |
 |       |          | CPU restarted by a watchdog after its run, | starts one run, and MBIST_CONTROL    |                      |
 |       |          | with axi_rst_n alone or no reset of the    | returns to 0 when that run           |                      |
@@ -198,7 +198,7 @@ Table 1. Review findings
 |       |          | interrupt wait hung and a poll took the    |                                      |                      |
 |       |          | old done and fail for the new result.      |                                      |                      |
 +-------+----------+--------------------------------------------+--------------------------------------+----------------------+
-| EM-2  | medium   | After an earlier run (done 1, fail 0), the | MBIST_RESULT shows PENDING, and the  | mbist_queue          |
+| EM-2  | medium   | After an earlier run (done 1, fail 0), the | MBIST_RESULT shows PENDING, and the  | mbist_cpu            |
 |       |          | CPU wrote 1 while a 256-term job ran with  | start-up sequence clears BIST_DONE   |                      |
 |       |          | three entries queued. A poll 20 cycles     | before the write of 1 and waits for  |                      |
 |       |          | later, before the run could start, read    | PENDING 0, BUSY 0 and DONE 1         |                      |
@@ -214,7 +214,7 @@ Table 1. Review findings
 |       |          |                                            | asserted at power-up (section 3 of   |                      |
 |       |          |                                            | the integration notes).              |                      |
 +-------+----------+--------------------------------------------+--------------------------------------+----------------------+
-| EM-4  | low      | The start delay after a write to           | The start and done delays count from | mbist_axi            |
+| EM-4  | low      | The start delay after a write to           | The start and done delays count from | mbist_cpu            |
 |       |          | MBIST_CONTROL was not fixed while another  | the clk edge at which the write      |                      |
 |       |          | access held the register block. A STATUS   | reaches the register block (section  |                      |
 |       |          | read accepted first held the write back,   | 6.4 of the interface).               |                      |
@@ -346,10 +346,13 @@ mutant-proofs-negative                  the same proofs on a mutant that the add
                                         chain_head free, each of which must end in a difference
 tile-merge, tile-merge-mutant           the tile merge testbench on one tile with chain_head at 0, on the RTL and
                                         with the merge_quiet mutant, which it must reject
-mbist_axi, mbist_meet, mbist_queue,     the runs that the testbench patched for release 1.2 adds, selected with
-mbist_resets                            +test=NAME: a run requested over AXI4-Lite, the two requests meeting, a
-                                        request behind running and queued jobs, and requests across resets
-R15 to R20                              the run records in runs/
+mbist_cpu, mbist_meet                   the two runs that the testbench patched for release 1.2 adds, selected
+                                        with +test=NAME: mbist_cpu has the CPU's start-up sequence, BIST_DONE, a
+                                        request behind running and queued jobs and the start and done delays at
+                                        the ports; mbist_meet has the two requests meeting and requests across
+                                        every reset. make eco-bench-rtl and eco-bench-netlist run both, each
+                                        with a stuck SRAM bit too, on the patched RTL and the ECO's netlist
+R15 to R23                              the run records in runs/
 ======================================  ==========================================================================
 
 In the stalls run, a dropped load beat puts a bubble at each offset from 0 to 4
