@@ -871,23 +871,35 @@ against which the netlist of the ECO is proved equivalent.
 13.2 ECO stage
 --------------
 
-The layout flow has an ECO stage that starts from the routed top of its grade.
+The layout flow has an ECO stage (``flow/cgra_array/eco.tcl``, make target
+``route-top`` with ``ECO=1``) that starts from the routed top of its grade.
 The stage:
 
-* adds the cells of the new logic, with the register names that synthesis gives
-  them in the reference netlist,
-* places them in free sites beside the register block and the MBIST
-  controller, and moves no start cell,
-* makes the five new flops scan flops and stitches them into the top chain that
-  passes through the register block,
-* clocks them from existing leaf buffers of clk, so the clock tree keeps its
-  cells,
-* routes only the changed nets, by incremental global and detailed routing.
+* traces the start layout's scan connections through their buffers, and gives
+  the reference netlist the same scan cells, SI and SE sources and lockup
+  latches, so that the target differs from the start only in function,
+* puts the five new flops, as scan flops, into the top chain behind
+  ``u_registers.irq_status[2]`` (chain 13), which passes through the register
+  block,
+* has the router update the start database to the target netlist, which keeps
+  every cell that still serves, adds the new logic with the register names of
+  synthesis, and places it beside the register block and the MBIST controller,
+* replaces each start cell that the update gives another function by a new
+  cell, puts every other start cell back in its place and orientation, and
+  locks them while the new cells are placed,
+* clocks the new flops from the clk leaf of the flop that they follow in the
+  chain, so the clock tree keeps its cells,
+* repairs slew and setup with every start cell, and every net that reaches no
+  new cell, held, so that only the new logic is sized or buffered,
+* routes only the changed nets, by incremental global and detailed routing,
+  and puts back under their own names the fillers of every site that no new
+  cell took.
 
 A top chain holds about 2,400 flops, so five more lengthen one chain by about
-0.2%, and the 16 chains stay within the 2% balance of section 10.1. Every start
-cell that the change removes, including a filler or decap cell in a site that a
-new cell takes, is listed as an exception of the frozen check with its reason.
+0.2%, and the 16 chains stay within the 2% balance of section 10.1. The stage
+writes the chain definition with the new flops and a record of every cell
+added, replaced, removed (fillers included) and moved, and of every net whose
+pins changed (``reports/eco_changes.rpt``).
 
 13.3 Sign-off
 -------------
@@ -896,9 +908,11 @@ Each grade's change has its own sign-off configuration,
 ``signoff/cgra_array_eco.toml`` at 900 MHz and
 ``signoff/cgra_array_1000_eco.toml`` at 1,000 MHz. Each takes the locked limits
 of its grade and adds a frozen table, which names the release 1.1 database that
-the ECO starts from and sets the change's own targets on cells added, cells
-moved and nets rerouted. Table 24 gives what the frozen table holds against
-that database.
+the ECO starts from, and the change's own targets: at most 200 cells added, the
+plan's estimate, and no start cell moved. The nets rerouted are recorded. The
+start cells that the change removes and the five new clock sinks are listed as
+exceptions of the frozen check, with their reason. Table 24 gives what the
+frozen table holds against that database.
 
 Table 24. Frozen against the release 1.1 top
 
@@ -908,9 +922,11 @@ Item                    Rule
 ports                   names, pin shapes, layers and order unchanged
 outline                 unchanged
 start cells             every cell in its place, except the listed removals
+                        (fillers are not compared)
 tiles and SRAM macros   unchanged in place and orientation
-clock tree              no cell added, removed or moved
-netlist                 changed only by the added cells and the nets of the changed logic
+clock tree              no cell added, removed or moved, sinks changed only by the
+                        listed new flops
+netlist                 proved equal to the reference netlist by the equivalence check
 ======================  ==========================================================
 
 Every target of release 1.1 holds on the ECO's database as well: setup and
