@@ -51,9 +51,9 @@ commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=
 # ----------------------------------------------------------------------------
 
 lines = ["========", "Hand-off", "========", "",
-         f"These views were built by ``make handoff`` at commit {commit or 'unknown'} from the final",
-         "databases of both levels. Each table gives a level's files with the first",
-         "16 hex digits of their SHA-256.", ""]
+         f"These views of release 1.2 were built by ``make handoff`` at commit {commit or 'unknown'}",
+         "from the final databases of the tile and of the top's ECO. Each table gives",
+         "a level's files with the first 16 hex digits of their SHA-256.", ""]
 levels = {}
 for path in files:
     if not path.is_file():
