@@ -35,5 +35,6 @@ hold is the top's.
    R18   both, 900   ff45c52      PASS      +54.1       0         +8.7       0         0      see record
    R19   both, 1000  ff45c52      PASS      +34.5       0         +7.0       0         0      see record
    R20   all four    6fb909d      release   +34.5       0         +7.0       0         0      see record
-   R21   flat, 1000  e3f5906      checks    +24.4       0         +5.3       n/a       n/a    n/a
+   R21   flat, 1000  7631681      checks    +24.4       0         +7.3       n/a       n/a    n/a
+   R22   ECO, both   d11bc68      routed    +39.8       0         +8.2       0         0      see record
    ====  ==========  ===========  ========  ==========  ========  =========  ========  =====  ===========
