@@ -33,6 +33,40 @@ cgra_array_1000,setup_slack_ns,0.045995
 cgra_array_1000,synth_cells,15113
 cgra_array_1000,timed_endpoints,56266
 cgra_array_1000,wire_length_um,337827
+cgra_array_1000_eco,bench_fmas_per_cycle,16
+cgra_array_1000_eco,bench_reduction_cycles,325
+cgra_array_1000_eco,bench_sustained_end_ns,2508
+cgra_array_1000_eco,bench_sustained_start_ns,1484
+cgra_array_1000_eco,cell_area_um2,3392.52
+cgra_array_1000_eco,core_area_um2,75214.1
+cgra_array_1000_eco,die_area_um2,76443.5
+cgra_array_1000_eco,excepted_endpoints,4840
+cgra_array_1000_eco,exceptions,11
+cgra_array_1000_eco,hold_slack_ns,0.005555
+cgra_array_1000_eco,max_delays_ns,31
+cgra_array_1000_eco,period_ns,1
+cgra_array_1000_eco,power_mw,128.375
+cgra_array_1000_eco,setup_slack_ns,0.046509
+cgra_array_1000_eco,synth_cells,15097
+cgra_array_1000_eco,timed_endpoints,56306
+cgra_array_1000_eco,wire_length_um,340533
+cgra_array_eco,bench_fmas_per_cycle,16
+cgra_array_eco,bench_reduction_cycles,325
+cgra_array_eco,bench_sustained_end_ns,2786.4
+cgra_array_eco,bench_sustained_start_ns,1648.7
+cgra_array_eco,cell_area_um2,3348.49
+cgra_array_eco,core_area_um2,75214.1
+cgra_array_eco,die_area_um2,76443.5
+cgra_array_eco,excepted_endpoints,4840
+cgra_array_eco,exceptions,11
+cgra_array_eco,hold_slack_ns,0.008681
+cgra_array_eco,max_delays_ns,31.111
+cgra_array_eco,period_ns,1.111
+cgra_array_eco,power_mw,117.076
+cgra_array_eco,setup_slack_ns,0.084701
+cgra_array_eco,synth_cells,15117
+cgra_array_eco,timed_endpoints,56298
+cgra_array_eco,wire_length_um,334741
 cgra_tile,bench_fmas_per_cycle,16
 cgra_tile,bench_reduction_cycles,325
 cgra_tile,bench_sustained_end_ns,2786.4
