@@ -155,7 +155,7 @@ $(TOP)/route.odb: export START_CHAINS    := $(BASE_TOP)/scan_chains.txt
 $(TOP)/route.odb: export PATCHED_NETLIST := $(TOP_NETLIST)
 
 $(TOP)/route.stamp: $(BASE_TOP)/final.odb $(BASE_TOP)/scan_chains.txt $(TOP_NETLIST) $(TOP_LAYOUT) \
-                    flow/cgra_array/eco.tcl flow/cgra_array/eco_scan_map.tcl scripts/eco_netlist.py \
+                    flow/cgra_array/eco.tcl flow/cgra_array/eco_scan_map.tcl tools/eco_route.tcl scripts/eco_netlist.py \
                     scripts/eco_chains.py FORCE
 	$(content_stamp)
 
