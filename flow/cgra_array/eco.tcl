@@ -16,6 +16,9 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 
+# The router's netlist update and incremental routing
+source tools/eco_route.tcl
+
 # ----------------------------------------------------------------------------
 # Start layout
 # ----------------------------------------------------------------------------
@@ -72,8 +75,8 @@ puts [exec python3 scripts/eco_chains.py $::env(START_CHAINS) $anchor $build/sca
 # Netlist change
 # ----------------------------------------------------------------------------
 
-follow_edits
-set changed_nets [update_netlist $build/target.v]
+eco_open_session
+set changed_nets [eco_update_netlist $build/target.v]
 puts "eco: $changed_nets nets changed"
 
 # A start cell that the change gives another function is replaced by a new
@@ -136,7 +139,7 @@ puts "eco: [llength $new_cells] new cells, $new_registers new registers on [$anc
 # Place and route the change
 # ----------------------------------------------------------------------------
 
-set result [follow_edits -detailed]
+set result [eco_route_changes]
 puts "eco: $result"
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/eco_setup_routed.rpt
 
@@ -185,10 +188,10 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
-set result [follow_edits -detailed]
+set result [eco_route_changes]
 puts "eco: after repair $result"
 if {[dict get $result violations] > 0} {
-  puts "eco: [finish_route] router markers left after mending"
+  puts "eco: [eco_mend_markers] router markers left after mending"
 }
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/eco_setup_repaired.rpt
 
