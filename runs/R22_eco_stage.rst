@@ -25,7 +25,7 @@ hands to the router, and ran the stage again from the same start database
    7      repair_design with start cells and other nets held       158 cells added (56 buffers), setup +84.1 ps, slew met
    =====  =======================================================  ==============================================================
 
-The router's ``update_netlist`` changes a design until its registers,
+The router's netlist update changes a design until its registers,
 blocks and ports get the signals of a new netlist, and keeps the cells that
 still serve. Given the synthesized netlist of the patched RTL (trial 1), it
 took the plain flops of synthesis for the truth and removed scan. The target
