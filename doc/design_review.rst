@@ -352,7 +352,7 @@ mbist_cpu, mbist_meet                   the two runs that the testbench patched 
                                         the ports; mbist_meet has the two requests meeting and requests across
                                         every reset. make eco-bench-rtl and eco-bench-netlist run both, each
                                         with a stuck SRAM bit too, on the patched RTL and the ECO's netlist
-R15 to R23                              the run records in runs/
+R15 to R24                              the run records in runs/
 ======================================  ==========================================================================
 
 In the stalls run, a dropped load beat puts a bubble at each offset from 0 to 4

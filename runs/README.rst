@@ -38,4 +38,5 @@ hold is the top's.
    R21   flat, 1000  7631681      checks    +24.4       0         +7.3       n/a       n/a    n/a
    R22   ECO, both   d11bc68      routed    +39.8       0         +8.2       0         0      see record
    R23   all six     852476a      PASS      +34.5       0         +5.6       0         0      see record
+   R24   all six     8a324a2      release   +34.5       0         +5.6       0         0      see record
    ====  ==========  ===========  ========  ==========  ========  =========  ========  =====  ===========
