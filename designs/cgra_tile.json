@@ -53,7 +53,7 @@
       "tests/cases"
     ],
     "seconds": 40,
-    "instance": "dut.g_tile[0].u_tile",
+    "instance": "dut.g_tile[7].u_tile",
     "plusargs": [
       "+test=workload",
       "+test=beamforming",

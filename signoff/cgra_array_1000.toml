@@ -98,6 +98,10 @@ reason = "lockup latches of the scan chains, one before each tile's scan_in and 
 # directions. Each bump feeds its net at the M9 straps under its 16 um pad,
 # at the bump's height.
 [power]
+# Power window: the sustained covariance jobs, as the workload run prints
+# them; the specification bounds the activity for power by this window
+from_ns = "sustained_start_ns"
+to_ns   = "sustained_end_ns"
 sources.VDD = [
   ["M9",  22.490,  31.920], ["M9",  27.490,  31.920], ["M9",  32.490,  31.920], ["M9", 122.490,  31.920],
   ["M9", 127.490,  31.920], ["M9", 132.490,  31.920], ["M9", 222.490,  31.920], ["M9", 227.490,  31.920],

@@ -74,3 +74,11 @@ reason = "each scan chain ends in a lockup latch before scan_out, so the next le
 what   = "unread_input"
 names  = ["issue_mode[1]", "test_mode"]
 reason = "each term carries its partial index and round bits, so the tile needs no job tag; the tile's reset arrives registered from the top, so test mode has nothing to bypass here; both ports are kept for the planned pin list"
+
+[power]
+# The tile's power is that of g_tile[7], the tail of the sum chain and the
+# copy with the most chain traffic (bench instance in the design file).
+# Power window: the sustained covariance jobs, as the workload run prints
+# them; the specification bounds the activity for power by this window
+from_ns = "sustained_start_ns"
+to_ns   = "sustained_end_ns"
