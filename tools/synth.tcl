@@ -31,6 +31,11 @@ if {[info exists ::env(USE_CELLS)]} {
     set dont_use [lsearch -all -inline -not -exact $dont_use $pattern]
   }
 }
+# A level may turn enables of registers into clock gates (CLOCK_GATING set
+# to the most registers behind one gate); the gate cell is then freed
+if {[info exists ::env(CLOCK_GATING)] && $::env(CLOCK_GATING) ne ""} {
+  set dont_use [lsearch -all -inline -not -exact $dont_use ICG*]
+}
 set_dont_use $dont_use
 read_lef $tech_lef
 read_lef {*}$cell_lefs
@@ -58,6 +63,13 @@ set_thread_count $::env(THREADS)
 # constraints folder, and the common file sources signoff's helper
 set common_sdc_dir constraints/$top
 read_sdc -read_dir /opt/signoff -read_dir $common_sdc_dir $::env(SDC)
+
+# Clock gates of the library's smallest gate take the place of the enable
+# multiplexers of register sets of four bits or more; their test enable is
+# tied low here and joined to scan_en by the scan swap after the floorplan
+if {[info exists ::env(CLOCK_GATING)] && $::env(CLOCK_GATING) ne ""} {
+  set_clock_gating -cells $clock_gate_cell -min_bits 4 -max_bits $::env(CLOCK_GATING)
+}
 
 synthesize -stages $::env(STAGES)
 
