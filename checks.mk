@@ -102,7 +102,13 @@ check-targets: $(LATENCY_BENCH)
 	  --top-def $(TOP)/final/cgra_array.def --tile-lef $(TILE_VIEWS)/cgra_tile.lef \
 	  --tile-chains $(TILE)/scan_chains.txt --top-chains $(TOP)/scan_chains.txt \
 	  --tile-report build/signoff/cgra_tile$(GRADE_SUFFIX)/report.json \
-	  --top-report build/signoff/cgra_array$(GRADE_SUFFIX)$(ECO_SUFFIX)/report.json
+	  --top-report build/signoff/cgra_array$(GRADE_SUFFIX)$(ECO_SUFFIX)/report.json $(TARGETS_900)
+
+# At 900 MHz both levels keep 10 ps of setup at SS in every mode, and the
+# top's paths that touch an SRAM pin keep at least their release 1.2 slack,
+# since the SRAM's timing is a typical-only estimate
+TARGETS_900 := $(if $(GRADE_SUFFIX),,--setup-floor-ps 10 --top-run build/signoff/cgra_array$(ECO_SUFFIX) \
+                 --sram-reference tests/targets/sram_slack_cgra_array$(ECO_SUFFIX).tsv)
 
 # ----------------------------------------------------------------------------
 # Tile timing view against flat timing, port by port
@@ -179,3 +185,77 @@ exception-table:
 	done
 	python3 scripts/exception_table.py --counts $(EXCEPTIONS) --run $(RUN) \
 	  --exceptions doc/generated/exceptions.inc --cases doc/generated/case_analysis.inc
+
+# ----------------------------------------------------------------------------
+# Power by group, kind and unit, from the sign-off runs' power checks
+# ----------------------------------------------------------------------------
+
+# The registers' clock pins are counted with the clock network: a session of
+# the timer gives each register's internal power with only its clock pin
+# moving, at the activity that sign-off annotated. The tables add up to
+# sign-off's power_mw, or the breakdown fails.
+.PHONY: power-breakdown power-breakdown-negative
+
+POWER_TABLES := build/power$(GRADE_SUFFIX)$(ECO_SUFFIX)
+TILE_RUN     := build/signoff/cgra_tile$(GRADE_SUFFIX)
+TOP_RUN      := build/signoff/cgra_array$(GRADE_SUFFIX)$(ECO_SUFFIX)
+TYPICAL_LIBS := $(shell echo 'source flow/lib/cells.tcl; puts [concat $$libraries(typical,LVT) $$libraries(typical,SLVT) $$libraries(typical,RVT)]' | tclsh)
+BREAKDOWN_LEFS := $(TECH_LEF) $(CELL_LEFS)
+
+# $(call power_breakdown,level,name,run,libraries,extra arguments)
+define power_breakdown
+	RUN=$(3) LIBS="$(4)" OUT=$(POWER_TABLES)/$(2).clock_pins.tsv \
+	  openroad -no_splash -no_init -threads 1 -exit scripts/clock_pin_power.tcl > $(POWER_TABLES)/$(2).clock_pins.log 2>&1 \
+	  || (tail -5 $(POWER_TABLES)/$(2).clock_pins.log; exit 1)
+	python3 scripts/power_breakdown.py --level $(1) --name $(2) --run $(3) \
+	  --clock-pins $(POWER_TABLES)/$(2).clock_pins.tsv --output $(POWER_TABLES)/$(2).rst --json $(POWER_TABLES)/$(2).json $(5)
+endef
+
+power-breakdown:
+	@mkdir -p $(POWER_TABLES)
+	$(call power_breakdown,tile,cgra_tile$(GRADE_SUFFIX),$(TILE_RUN),$(TYPICAL_LIBS),--lef $(BREAKDOWN_LEFS))
+	$(call power_breakdown,top,cgra_array$(GRADE_SUFFIX)$(ECO_SUFFIX),$(TOP_RUN),$(TYPICAL_LIBS) \
+	  $(TILE_VIEWS)/cgra_tile.typical.lib $(SRAM_LIB),--tile-run $(TILE_RUN) \
+	  --lef $(BREAKDOWN_LEFS) $(TILE_VIEWS)/cgra_tile.lef $(SRAM_LEF))
+
+# Two bad inputs, each made from the tile's run: an instance left out of the
+# power table, and a register left out of the clock pin table. The breakdown
+# must reject both.
+POWER_NEGATIVE := $(POWER_TABLES)/negative
+
+power-breakdown-negative:
+	@rm -rf $(POWER_NEGATIVE) && mkdir -p $(POWER_NEGATIVE)/run/power
+	@ln -s $(abspath $(TILE_RUN))/layout $(POWER_NEGATIVE)/run/layout
+	@cp $(TILE_RUN)/report.json $(POWER_NEGATIVE)/run/
+	@awk 'NR == 1 || !/\$$_DFF_P_\t/ || dropped++' $(TILE_RUN)/power/instances.tsv > $(POWER_NEGATIVE)/run/power/instances.tsv
+	@awk 'NR == 1 || !/\$$_DFF_P_\t/ || dropped++' $(POWER_TABLES)/cgra_tile$(GRADE_SUFFIX).clock_pins.tsv \
+	  > $(POWER_NEGATIVE)/clock_pins_short.tsv
+	@status=0; \
+	python3 scripts/power_breakdown.py --level tile --name dropped_instance --run $(POWER_NEGATIVE)/run \
+	  --clock-pins $(POWER_TABLES)/cgra_tile$(GRADE_SUFFIX).clock_pins.tsv --lef $(BREAKDOWN_LEFS) \
+	  > $(POWER_NEGATIVE)/dropped_instance.log 2>&1 && { echo "a dropped instance passed"; status=1; }; \
+	grep -q "the groups add up to" $(POWER_NEGATIVE)/dropped_instance.log || { echo "no sum error for a dropped instance"; status=1; }; \
+	cp $(TILE_RUN)/power/instances.tsv $(POWER_NEGATIVE)/run/power/instances.tsv; \
+	python3 scripts/power_breakdown.py --level tile --name dropped_clock_pin --run $(POWER_NEGATIVE)/run \
+	  --clock-pins $(POWER_NEGATIVE)/clock_pins_short.tsv --lef $(BREAKDOWN_LEFS) \
+	  > $(POWER_NEGATIVE)/dropped_clock_pin.log 2>&1 && { echo "a dropped clock pin passed"; status=1; }; \
+	grep -q "has no clock pin share" $(POWER_NEGATIVE)/dropped_clock_pin.log || { echo "no error for a dropped clock pin"; status=1; }; \
+	tail -n 1 $(POWER_NEGATIVE)/dropped_instance.log $(POWER_NEGATIVE)/dropped_clock_pin.log; \
+	test $$status = 0 && echo "the power breakdown rejected both bad inputs"; exit $$status
+
+# The tile's power at the head of the sum chain (g_tile[0]), beside the
+# signed-off copy (g_tile[7]): a copy of the tile's configuration and design
+# file that names the head, run for the power check alone
+.PHONY: power-tile-head
+
+HEAD_DIR := build/power$(GRADE_SUFFIX)/head
+
+power-tile-head:
+	@mkdir -p $(HEAD_DIR)
+	sed 's/dut\.g_tile\[7\]\.u_tile/dut.g_tile[0].u_tile/' designs/cgra_tile$(GRADE_SUFFIX).json > $(HEAD_DIR)/cgra_tile$(GRADE_SUFFIX).json
+	grep -q 'dut.g_tile\[0\].u_tile' $(HEAD_DIR)/cgra_tile$(GRADE_SUFFIX).json
+	sed 's|^design *=.*|design  = "$(HEAD_DIR)/cgra_tile$(GRADE_SUFFIX).json"|' signoff/cgra_tile$(GRADE_SUFFIX).toml \
+	  > $(HEAD_DIR)/cgra_tile$(GRADE_SUFFIX).toml
+	signoff run $(HEAD_DIR)/cgra_tile$(GRADE_SUFFIX).toml --only power --out build/signoff/cgra_tile$(GRADE_SUFFIX).head \
+	  -j $(THREADS) > $(HEAD_DIR)/signoff.log 2>&1 || (tail -5 $(HEAD_DIR)/signoff.log; exit 1)
+	grep '^figures:' $(HEAD_DIR)/signoff.log

@@ -131,9 +131,9 @@ def read_netlist(path):
 # majority of its fan-in cone instead. Buffers and the repeaters that the
 # layout flow inserts are passed through, and shown with the clock tree.
 
-def majority(cone, nearest, unit_masks):
+def majority(cone, nearest, unit_masks, units=UNITS):
     best = None
-    for index, unit in enumerate(UNITS):
+    for index, unit in enumerate(units):
         mask = unit_masks.get(unit, 0)
         count = (cone & mask).bit_count()
         if count == 0:
@@ -144,7 +144,15 @@ def majority(cone, nearest, unit_masks):
     return best[1] if best else None
 
 
-def assign(netlist_path, lef_paths):
+def gate_unit(name):
+    pe = re.match(r"u_pe([01])\.", name)
+    return "pe" + pe.group(1) + ".control" if pe else "control"
+
+
+# Another level passes its own register and clock gate rules, its list of
+# units, and the masters of its macros, which end cones like outputs
+def assign(netlist_path, lef_paths, register_unit=register_unit, gate_unit=gate_unit, units_list=UNITS,
+           macros=()):
     directions = read_directions(lef_paths)
     cells = read_netlist(netlist_path)
 
@@ -169,11 +177,13 @@ def assign(netlist_path, lef_paths):
     for name, master, connections in cells:
         if PHYSICAL_ONLY.match(master):
             continue
+        if master in macros:
+            units[name] = master
+            continue
         if CLOCK_GATES.match(master):
             # Drawn with the clock tree, while its enable cone is control
             units[name] = "clock"
-            pe = re.match(r"u_pe([01])\.", name)
-            endpoint_unit = "pe" + pe.group(1) + ".control" if pe else "control"
+            endpoint_unit = gate_unit(name)
         elif REGISTERS.match(master):
             units[name] = endpoint_unit = register_unit(name)
         else:
@@ -227,7 +237,7 @@ def assign(netlist_path, lef_paths):
                 if load in register_bit:
                     if pin in ENDPOINT_PINS:
                         edges.append((load, pin))
-                elif load in masters and not PHYSICAL_ONLY.match(masters[load]):
+                elif load in masters and not PHYSICAL_ONLY.match(masters[load]) and masters[load] not in macros:
                     edges.append((load, None))
         return edges
 
@@ -266,7 +276,7 @@ def assign(netlist_path, lef_paths):
         result = []
         for pin, net in inputs[name]:
             driver = drivers.get(net)
-            if driver is not None and driver in masters:
+            if driver is not None and driver in masters and masters[driver] not in macros:
                 result.append(driver)
         return result
 
@@ -286,10 +296,10 @@ def assign(netlist_path, lef_paths):
         if name in units:
             continue
         bits, depth, near = cone[name]
-        unit = majority(bits, near, unit_masks)
+        unit = majority(bits, near, unit_masks, units_list)
         if unit is None:
             walk(name, gate_predecessors, finish_fanin, source)
-            unit = majority(source[name], 0, unit_masks)
+            unit = majority(source[name], 0, unit_masks, units_list)
         units[name] = unit
     return units
 
