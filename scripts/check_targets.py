@@ -257,6 +257,40 @@ def check_ir_drop(tile_report, top_report):
 
 
 # ----------------------------------------------------------------------------
+# Setup at SS in every mode, and the paths that touch an SRAM pin
+# ----------------------------------------------------------------------------
+
+MODES = {"cgra_tile": ["func", "shift", "capture"], "cgra_array": ["func", "shift", "capture", "mbist"]}
+
+
+def check_setup_floor(floor_ps, tile_report, top_report):
+    for level, path in (("cgra_tile", tile_report), ("cgra_array", top_report)):
+        try:
+            figures = json.loads(Path(path).read_text())["figures"]
+        except (OSError, KeyError, ValueError, TypeError):
+            missing(f"setup at SS, {level}", path)
+            continue
+        for mode in MODES[level]:
+            key = f"setup_slack_{mode}_SS_ns"
+            if key not in figures:
+                report(f"setup at SS, {level}, {mode}", "no figure", f"at least +{floor_ps:.0f} ps", False)
+                continue
+            slack_ps = 1000.0 * float(figures[key])
+            report(f"setup at SS, {level}, {mode}", f"{slack_ps:+.1f} ps", f"at least +{floor_ps:.0f} ps",
+                   slack_ps >= floor_ps)
+
+
+def check_sram_slack(top_run, reference):
+    sys.path.insert(0, str(Path(__file__).resolve().parent))
+    import sram_slack
+    try:
+        for name, measured, limit, passed in sram_slack.compare(top_run, reference):
+            report(name, measured, limit, passed)
+    except SystemExit as error:
+        report("SRAM paths", "input missing", str(error), False)
+
+
+# ----------------------------------------------------------------------------
 # Bank read to operand, from the RTL bench
 # ----------------------------------------------------------------------------
 
@@ -286,6 +320,10 @@ def main():
     parser.add_argument("--tile-report", default="build/signoff/cgra_tile/report.json")
     parser.add_argument("--top-report", default="build/signoff/cgra_array/report.json")
     parser.add_argument("--latency-bench", default="")
+    parser.add_argument("--setup-floor-ps", type=float,
+                        help="least setup slack at SS in every mode of both levels (900 MHz: 10 ps)")
+    parser.add_argument("--top-run", help="the top's sign-off run, for the SRAM paths")
+    parser.add_argument("--sram-reference", help="release 1.2's SRAM path slacks, which the top keeps")
     arguments = parser.parse_args()
 
     print(f"{'':6}{'target':<40} {'measured':<28} limit")
@@ -319,6 +357,10 @@ def main():
     check_chains("cgra_tile", arguments.tile_chains, 2)
     check_chains("cgra_array", arguments.top_chains, 16)
     check_ir_drop(arguments.tile_report, arguments.top_report)
+    if arguments.setup_floor_ps is not None:
+        check_setup_floor(arguments.setup_floor_ps, arguments.tile_report, arguments.top_report)
+    if arguments.sram_reference:
+        check_sram_slack(arguments.top_run, arguments.sram_reference)
     check_latency(arguments.latency_bench)
 
     failed = results.count(False)
