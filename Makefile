@@ -68,9 +68,22 @@ equiv-tile:     $(TILE)/equiv.pass
 # Synthesis
 # ----------------------------------------------------------------------------
 
-$(TILE)/synth.stamp: $(TILE_RTL) $(TILE_CONSTRAINTS) flow/lib/cells.tcl tools/synth.tcl tools/tools.mk FORCE
+# The tile's enable registers (context store, partials, operand and chain
+# buffers) get clock gates from synthesis, at most 32 registers a gate. The
+# top is synthesized without, so that its ECO applies as released.
+TILE_CLOCK_GATING := 32
+
+# The options are kept in a file of their own, so that a change reruns synthesis
+$(TILE)/synth.options: FORCE
+	@mkdir -p $(@D)
+	@echo "CLOCK_GATING=$(TILE_CLOCK_GATING)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TILE)/synth.stamp: $(TILE_RTL) $(TILE_CONSTRAINTS) flow/lib/cells.tcl tools/synth.tcl tools/tools.mk \
+                     $(TILE)/synth.options FORCE
 	$(content_stamp)
 
+$(TILE_NETLIST): export CLOCK_GATING := $(TILE_CLOCK_GATING)
 $(TILE_NETLIST): $(TILE)/synth.stamp
 	@test -n "$(TILE_RTL)" || (echo "cgra_tile: rtl/cgra_tile.sv is missing"; exit 1)
 	$(call synthesize,cgra_tile,$(TILE_RTL),$(TILE_SDC),$@,$(TILE))

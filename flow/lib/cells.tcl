@@ -62,4 +62,7 @@ set scan_twins {
   DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
 }
 set lockup_latch DLLx1_ASAP7_75t_L
+
+# Clock gate that synthesis infers where a level asks for clock gating
+set clock_gate_cell ICGx1_ASAP7_75t_L
 set tap_cell     TAPCELL_ASAP7_75t_L

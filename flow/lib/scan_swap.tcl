@@ -47,3 +47,29 @@ puts "scan swap: $swapped registers swapped, [llength $kept] synchronizer first 
 foreach name $kept {
   puts "  kept $name"
 }
+
+# Clock gates that synthesis inferred come with their test enable tied low.
+# In scan shift each gate must pass the clock, as the RTL's own gates do, so
+# their test enable takes scan_en.
+set opened 0
+foreach gate [$block getInsts] {
+  if {![string match {clockgate$*} [$gate getName]]} continue
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set test_enable [$gate findITerm SE]
+  set tie [$test_enable getNet]
+  if {$tie ne "NULL" && $tie ne $scan_enable} {
+    set driver ""
+    foreach pin [$tie getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [[$pin getInst] getMaster]
+      }
+    }
+    if {$driver eq "" || ![string match TIELO* [$driver getName]]} {
+      error "scan swap: the test enable of [$gate getName] is driven by [$tie getName], not tied low"
+    }
+    $test_enable disconnect
+  }
+  $test_enable connect $scan_enable
+  incr opened
+}
+puts "scan swap: $opened inferred clock gates take scan_en as test enable"
