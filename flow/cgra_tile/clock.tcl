@@ -22,8 +22,14 @@ set_wire_rc -clock -layer M5
 # The two FMA clock gates sit in the tree and their branches are balanced
 # against the free registers. Without a skew bound the builder trades skew
 # for slack, which the top cannot see through the tile's timing view.
+#
+# Four in ten of the tile's sustained power is its registers' clock pins and
+# the tree that drives them (run R25). The leaves drive clusters of up to 32
+# registers within 40 um, from BUFx4 cells, in place of some 22 from BUFx8.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_size 32 -sink_clustering_max_diameter 40 \
+  -sink_clustering_buffer BUFx4_ASAP7_75t_L \
   -max_skew 25
 
 # ----------------------------------------------------------------------------
