@@ -164,3 +164,13 @@ input_ns  = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10.0
+
+# Power goal of release 1.3: the top's power at the sustained window at most
+# 24.0 + 0.9 (P - 24.0) mW, with P = 139.793 mW this configuration's power on
+# the release 1.2 databases (run R25), so at most 128.214 mW. The figure is
+# the margin to that bound, which is at most 0.
+[[goal]]
+figure = "power_goal_margin_mw"
+value  = "power_mw - (24.0 + 0.9 * (139.793 - 24.0))"
+max    = 0.0
+

@@ -165,3 +165,11 @@ input_ns  = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10.0
+
+# Release 1.3 lowers power at 900 MHz and raises it at no level: at most this
+# configuration's power at the sustained window on the release 1.2
+# databases (run R25)
+[[goal]]
+figure = "power_mw"
+max    = 153.882
+

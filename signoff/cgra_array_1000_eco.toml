@@ -192,3 +192,11 @@ max    = 200
 [[goal]]
 figure = "cells_moved"
 max    = 0
+
+# Release 1.3 lowers power at 900 MHz and raises it at no level: at most this
+# configuration's power at the sustained window on the release 1.2
+# databases (run R25)
+[[goal]]
+figure = "power_mw"
+max    = 153.896
+

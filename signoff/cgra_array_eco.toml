@@ -193,3 +193,13 @@ max    = 200
 [[goal]]
 figure = "cells_moved"
 max    = 0
+
+# Power goal of release 1.3: the top's power at the sustained window at most
+# 24.0 + 0.9 (P - 24.0) mW, with P = 139.805 mW this configuration's power on
+# the release 1.2 databases (run R25), so at most 128.225 mW. The figure is
+# the margin to that bound, which is at most 0.
+[[goal]]
+figure = "power_goal_margin_mw"
+value  = "power_mw - (24.0 + 0.9 * (139.805 - 24.0))"
+max    = 0.0
+

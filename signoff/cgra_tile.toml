@@ -82,3 +82,11 @@ reason = "each term carries its partial index and round bits, so the tile needs 
 # them; the specification bounds the activity for power by this window
 from_ns = "sustained_start_ns"
 to_ns   = "sustained_end_ns"
+
+# Release 1.3 lowers power at 900 MHz and raises it at no level: at most this
+# configuration's power at the sustained window on the release 1.2
+# databases (run R25)
+[[goal]]
+figure = "power_mw"
+max    = 10.833
+
