@@ -234,7 +234,7 @@ power-breakdown-negative:
 	python3 scripts/power_breakdown.py --level tile --name dropped_instance --run $(POWER_NEGATIVE)/run \
 	  --clock-pins $(POWER_TABLES)/cgra_tile$(GRADE_SUFFIX).clock_pins.tsv --lef $(BREAKDOWN_LEFS) \
 	  > $(POWER_NEGATIVE)/dropped_instance.log 2>&1 && { echo "a dropped instance passed"; status=1; }; \
-	grep -q "the groups add up to" $(POWER_NEGATIVE)/dropped_instance.log || { echo "no sum error for a dropped instance"; status=1; }; \
+	grep -Eq "the groups add up to|over the instances' sum" $(POWER_NEGATIVE)/dropped_instance.log || { echo "no sum error for a dropped instance"; status=1; }; \
 	cp $(TILE_RUN)/power/instances.tsv $(POWER_NEGATIVE)/run/power/instances.tsv; \
 	python3 scripts/power_breakdown.py --level tile --name dropped_clock_pin --run $(POWER_NEGATIVE)/run \
 	  --clock-pins $(POWER_NEGATIVE)/clock_pins_short.tsv --lef $(BREAKDOWN_LEFS) \
