@@ -39,4 +39,7 @@ hold is the top's.
    R22   ECO, both   d11bc68      routed    +39.8       0         +8.2       0         0      see record
    R23   all six     852476a      PASS      +34.5       0         +5.6       0         0      see record
    R24   all six     8a324a2      release   +34.5       0         +5.6       0         0      see record
+   R25   all six     9895919      power     +34.5       0         +5.6       0         0      see record
+   R26   tile, 900   e24aadf      signoff   +41.9       0         +10.3      0         0      3,362
+   R27   tile, both  965898a      PASS      +38.1       0         +10.0      0         0      see record
    ====  ==========  ===========  ========  ==========  ========  =========  ========  =====  ===========
