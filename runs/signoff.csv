@@ -71,31 +71,31 @@ cgra_tile,bench_fmas_per_cycle,16
 cgra_tile,bench_reduction_cycles,325
 cgra_tile,bench_sustained_end_ns,2786.4
 cgra_tile,bench_sustained_start_ns,1648.7
-cgra_tile,cell_area_um2,3526.86
+cgra_tile,cell_area_um2,3520.46
 cgra_tile,core_area_um2,5314.41
 cgra_tile,die_area_um2,5634
 cgra_tile,excepted_endpoints,0
 cgra_tile,exceptions,2
-cgra_tile,hold_slack_ns,0.010931
+cgra_tile,hold_slack_ns,0.010088
 cgra_tile,period_ns,1.111
-cgra_tile,power_mw,8.10784
-cgra_tile,setup_slack_ns,0.054106
+cgra_tile,power_mw,10.4921
+cgra_tile,setup_slack_ns,0.05002
 cgra_tile,synth_cells,20670
 cgra_tile,timed_endpoints,24789
-cgra_tile,wire_length_um,121328
+cgra_tile,wire_length_um,121394
 cgra_tile_1000,bench_fmas_per_cycle,16
 cgra_tile_1000,bench_reduction_cycles,325
 cgra_tile_1000,bench_sustained_end_ns,2508
 cgra_tile_1000,bench_sustained_start_ns,1484
-cgra_tile_1000,cell_area_um2,3561.57
+cgra_tile_1000,cell_area_um2,3545.96
 cgra_tile_1000,core_area_um2,5314.41
 cgra_tile_1000,die_area_um2,5634
 cgra_tile_1000,excepted_endpoints,0
 cgra_tile_1000,exceptions,2
-cgra_tile_1000,hold_slack_ns,0.009157
+cgra_tile_1000,hold_slack_ns,0.009982
 cgra_tile_1000,period_ns,1
-cgra_tile_1000,power_mw,9.14464
-cgra_tile_1000,setup_slack_ns,0.034495
+cgra_tile_1000,power_mw,11.8524
+cgra_tile_1000,setup_slack_ns,0.038115
 cgra_tile_1000,synth_cells,21149
 cgra_tile_1000,timed_endpoints,24789
-cgra_tile_1000,wire_length_um,122708
+cgra_tile_1000,wire_length_um,122397
