@@ -13,7 +13,8 @@ architecture, and rows SR-1 to SR-5 from the review of the changes that
 followed it. Where a later row changes an earlier fix, the later row holds.
 Rows MR-1 to MR-3 answer the mutants that survived sign-off. Rows EM-1 to EM-4
 come from the review of the release 1.2 change, which starts MBIST and reads
-its result over the AXI4-Lite port.
+its result over the AXI4-Lite port, and rows PR-1 to PR-5 from the review of
+the plan for the power recovery of release 1.3.
 
 
 1 Findings
@@ -221,6 +222,37 @@ Table 1. Review findings
 |       |          | and a TILE window read for as long as its  |                                      |                      |
 |       |          | round trip on the cfg bus.                 |                                      |                      |
 +-------+----------+--------------------------------------------+--------------------------------------+----------------------+
+| PR-1  | high     | No configuration set a power window, so    | Every configuration sets the power   | R25                  |
+|       |          | sign-off averaged the whole workload run,  | window to sustained_start_ns and     |                      |
+|       |          | two thirds of which is bank loading,       | sustained_end_ns; the 1.2 databases  |                      |
+|       |          | context writes, a reduction on an idle     | were measured again so, and the IR   |                      |
+|       |          | array and idle cycles; the IR drop at 1.25 | drop judged at that power.           |                      |
+|       |          | times the power was judged at that         |                                      |                      |
+|       |          | average.                                   |                                      |                      |
++-------+----------+--------------------------------------------+--------------------------------------+----------------------+
+| PR-2  | high     | The tile's sign-off took its activity from | The tile's design files name         | R25                  |
+|       |          | g_tile[0], whose chain logic is idle, and  | g_tile[7], the chain's tail; R25     |                      |
+|       |          | the top counted eight tiles at that power. | gives tile 0 and tile 7 side by      |                      |
+|       |          |                                            | side.                                |                      |
++-------+----------+--------------------------------------------+--------------------------------------+----------------------+
+| PR-3  | medium   | An RTL lever would fail the lock and the   | The RTL stays as locked; the RTL     | R25, R26; the lock   |
+|       |          | ECO patch.                                 | cause that the breakdown found       | check of each        |
+|       |          |                                            | (registers held by a multiplexer     | sign-off             |
+|       |          |                                            | while clocked) is recorded with its  |                      |
+|       |          |                                            | figure.                              |                      |
++-------+----------+--------------------------------------------+--------------------------------------+----------------------+
+| PR-4  | medium   | Both grades' whole runs, CI and release    | The grades run one after the other   | the release 1.3 run  |
+|       |          | bars shared 48 GB, and the kernel stopped  | or under one lock around each        | (not yet run)        |
+|       |          | two top-level sign-off sessions.           | top-level sign-off and flat timing   |                      |
+|       |          |                                            | session, with each step's peak       |                      |
+|       |          |                                            | memory recorded; at most three tops  |                      |
+|       |          |                                            | at once in the release bars.         |                      |
++-------+----------+--------------------------------------------+--------------------------------------+----------------------+
+| PR-5  | medium   | Cutting hold buffers on the base could     | The flow's 10 ps hold margin stays;  | R25, R27             |
+|       |          | leave the ECO top with a hold miss, as the | no attempt cut hold buffers (they    |                      |
+|       |          | ECO stage repairs no hold.                 | draw 0.06 mW at the 900 MHz top,     |                      |
+|       |          |                                            | R25).                                |                      |
++-------+----------+--------------------------------------------+--------------------------------------+----------------------+
 
 The review of the release 1.2 change also checked these points, which hold.
 MBIST_RESULT reads a consistent status, because done and fail change at one
@@ -352,7 +384,7 @@ mbist_cpu, mbist_meet                   the two runs that the testbench patched 
                                         the ports; mbist_meet has the two requests meeting and requests across
                                         every reset. make eco-bench-rtl and eco-bench-netlist run both, each
                                         with a stuck SRAM bit too, on the patched RTL and the ECO's netlist
-R15 to R24                              the run records in runs/
+R15 to R27                              the run records in runs/
 ======================================  ==========================================================================
 
 In the stalls run, a dropped load beat puts a bubble at each offset from 0 to 4
