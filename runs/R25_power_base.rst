@@ -159,13 +159,13 @@ Largest shares, at 900 MHz:
 - The datapath (multipliers and adder paths) is 3.58 mW, three quarters of
   it combinational: the operands change every cycle.
 - Repair and hold buffers are 0.71 mW.
-- At the top, the SRAMs take 44.65 mW, more than the 24.0 mW that the
-  goal's formula sets aside for them: sign-off adds 3.0 mW for each SRAM to the 2.58 mW that the kit's
-  Liberty gives each one (its clock pin and accesses). Neither part changes
-  with the layout. The tiles take 86.66 mW, the top's own logic 8.48 mW:
-  the spine 3.46 mW (2.05 mW of it clock pins), the clock tree 2.28 mW and
-  repair buffers 1.00 mW. The hold buffers draw 0.06 mW, so PR-5's hold
-  margin is worth little power at 900 MHz.
+- At the top, the SRAMs take 44.65 mW, more than the 24.0 mW that the goal's
+  formula sets aside for them: sign-off adds 3.0 mW for each SRAM to the
+  2.58 mW that the kit's Liberty gives each one (its clock pin and
+  accesses). Neither part changes with the layout. The tiles take 86.66 mW,
+  the top's own logic 8.48 mW: the spine 3.46 mW (2.05 mW of it clock pins),
+  the clock tree 2.28 mW and repair buffers 1.00 mW. The hold buffers draw
+  0.06 mW, so PR-5's hold margin is worth little power at 900 MHz.
 
 What the layout can change at 900 MHz is thus P less the SRAMs, 95.1 mW, of
 which the eight tiles are 86.7 mW. The goal asks 10% of P - 24.0 = 115.8
