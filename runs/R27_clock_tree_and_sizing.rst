@@ -112,8 +112,23 @@ is also 55 ps later, and the top's tree took 483 buffers against 288. The
 top's tree is thus the largest thing that the tile's views move at the top,
 and no top lever was tried in this release's attempts. The 900 MHz tops'
 hold buffers fell from 0.061 to 0.013 mW, with the hold margin unchanged.
-The tops were run for power and IR alone: their timing, ECO record and the
-other checks await the release run.
+The tops were then run for timing alone (``--only slack,electrical,
+corners``, each in its own folder), which all four passed: setup at SS
++168.8 ps (cgra_array), +162.6 ps (cgra_array_eco), +41.0 and +41.1 ps at
+1,000 MHz in func, capture and mbist, +1,846 ps or more in shift; hold at
+FF +9.1, +9.1, +9.8 and +7.5 ps in every mode. The tiles give +50.0 ps
+(900 MHz) and +38.1 ps (1,000 MHz) setup and +10.1 and +10.0 ps hold in
+every mode, so both levels keep +10 ps of setup at SS at 900 MHz. The
+paths that touch an SRAM pin (``scripts/sram_slack.py`` against release
+1.2's runs) keep their slack in func, capture and shift, and the paths that
+start at an SRAM in every mode, but **the paths that end at an SRAM in
+mbist mode miss their release 1.2 slack**: +358.0 ps (cgra_array) and
++356.7 ps (cgra_array_eco) against +405.5 and +405.0 ps, from
+``u_mbist.data_value`` to ``g_bank[4].u_sram.u_ram/wd_in[21]``, the write
+data that one register drives into 512 SRAM pins. The rebuilt top buffers
+that net otherwise; it is a miss of the target checks that the release
+must mend at its cause. The ECO record, the flat timing and the other
+checks await the release run.
 
 4 Result
 ========
