@@ -125,9 +125,13 @@ start at an SRAM in every mode, but **the paths that end at an SRAM in
 mbist mode miss their release 1.2 slack**: +358.0 ps (cgra_array) and
 +356.7 ps (cgra_array_eco) against +405.5 and +405.0 ps, from
 ``u_mbist.data_value`` to ``g_bank[4].u_sram.u_ram/wd_in[21]``, the write
-data that one register drives into 512 SRAM pins. The rebuilt top buffers
-that net otherwise; it is a miss of the target checks that the release
-must mend at its cause. The ECO record, the flat timing and the other
+data that one register drives into 512 SRAM pins. A timer session on both
+tops' final databases (SS, ideal clocks, no derate) shows the cause: the
+rebuilt top's synthesis gave that cone another form (OR2x4 and INVx5 where
+1.2 had an INVx1 and an AND2x2) and repair a deeper buffer chain (six
+rebuffers against five), 573 ps of arrival against 495 ps, since the flow
+sees the path with some 400 ps to spare. It is a miss of the target checks
+that the release must mend at its cause. The ECO record, the flat timing and the other
 checks await the release run.
 
 4 Result
