@@ -11,6 +11,7 @@ source flow/cgra_array/axi_clock.tcl
 set_routing_layers -signal $routing_layers -clock $routing_layers
 read_sdc $::env(SDC)
 unset_case_analysis [get_ports {scan_en test_mode}]
+source flow/cgra_array/sram_budgets.tcl
 
 set block [ord::get_db_block]
 
@@ -233,6 +234,7 @@ balance_axi_clock {estimate_parasitics -placement}
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 unset_case_analysis [get_ports {scan_en test_mode}]
+source flow/cgra_array/sram_budgets.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

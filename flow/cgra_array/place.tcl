@@ -14,6 +14,7 @@ read_sdc $::env(SDC)
 # buffer trees and the shift paths are repaired too. Sign-off holds them in
 # each mode.
 unset_case_analysis [get_ports {scan_en test_mode}]
+source flow/cgra_array/sram_budgets.tcl
 
 # ----------------------------------------------------------------------------
 # Global placement

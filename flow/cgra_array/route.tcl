@@ -12,6 +12,7 @@ set_routing_layers -signal $routing_layers -clock $routing_layers
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 unset_case_analysis [get_ports {scan_en test_mode}]
+source flow/cgra_array/sram_budgets.tcl
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
