@@ -120,7 +120,7 @@ $(TOP)/place.odb: export TILE_VIEWS  := $(TILE_VIEWS)
 $(TOP)/place.odb: export TILE_CHAINS := $(TILE)/scan_chains.txt
 
 $(TOP)/place.stamp: $(TOP)/scan.odb $(TOP_LAYOUT) $(TILE)/scan_chains.txt flow/lib/scan_stitch_top.tcl \
-                    flow/cgra_array/place.tcl FORCE
+                    flow/cgra_array/place.tcl flow/cgra_array/sram_budgets.tcl FORCE
 	$(content_stamp)
 
 $(TOP)/place.odb: $(TOP)/place.stamp
@@ -132,7 +132,7 @@ $(TOP)/place.odb: $(TOP)/place.stamp
 
 $(TOP)/clock.odb: export TILE_VIEWS := $(TILE_VIEWS)
 
-$(TOP)/clock.stamp: $(TOP)/place.odb $(TOP_LAYOUT) flow/cgra_array/clock.tcl flow/cgra_array/clock_report.tcl \
+$(TOP)/clock.stamp: $(TOP)/place.odb $(TOP_LAYOUT) flow/cgra_array/clock.tcl flow/cgra_array/sram_budgets.tcl flow/cgra_array/clock_report.tcl \
                     flow/lib/hold_classes.tcl flow/lib/scan_reorder.tcl \
                     flow/cgra_array/axi_clock.tcl flow/lib/clock_arrivals.tcl FORCE
 	$(content_stamp)
@@ -164,7 +164,7 @@ $(TOP)/route.odb: $(TOP)/route.stamp
 
 else
 
-$(TOP)/route.stamp: $(TOP)/clock.odb $(TOP_LAYOUT) flow/cgra_array/route.tcl flow/cgra_array/axi_clock.tcl \
+$(TOP)/route.stamp: $(TOP)/clock.odb $(TOP_LAYOUT) flow/cgra_array/route.tcl flow/cgra_array/sram_budgets.tcl flow/cgra_array/axi_clock.tcl \
                     flow/lib/hold_classes.tcl \
                     flow/lib/clock_arrivals.tcl FORCE
 	$(content_stamp)
