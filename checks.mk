@@ -259,3 +259,39 @@ power-tile-head:
 	signoff run $(HEAD_DIR)/cgra_tile$(GRADE_SUFFIX).toml --only power --out build/signoff/cgra_tile$(GRADE_SUFFIX).head \
 	  -j $(THREADS) > $(HEAD_DIR)/signoff.log 2>&1 || (tail -5 $(HEAD_DIR)/signoff.log; exit 1)
 	grep '^figures:' $(HEAD_DIR)/signoff.log
+
+# ----------------------------------------------------------------------------
+# The ECO configuration's frozen exceptions against the ECO stage's record
+# ----------------------------------------------------------------------------
+
+.PHONY: eco-frozen eco-frozen-write eco-frozen-negative
+
+ECO_RECORD := build/cgra_array$(GRADE_SUFFIX)_eco/reports/eco_changes.rpt
+ECO_CONFIG := signoff/cgra_array$(GRADE_SUFFIX)_eco.toml
+
+# Fails unless the configuration lists what the grade's ECO record removed
+# and the registers that it added
+eco-frozen:
+	python3 scripts/eco_frozen.py $(ECO_RECORD) $(ECO_CONFIG) --check
+
+# Rewrites the list from the record, after an ECO on a new start layout
+eco-frozen-write:
+	python3 scripts/eco_frozen.py $(ECO_RECORD) $(ECO_CONFIG) --write
+
+# Two bad inputs made from the grade's record: a configuration with one name
+# left out, and a record with an unparsed row. Both must fail.
+ECO_NEGATIVE := build/eco_frozen_negative$(GRADE_SUFFIX)
+eco-frozen-negative:
+	@rm -rf $(ECO_NEGATIVE) && mkdir -p $(ECO_NEGATIVE)
+	@python3 scripts/eco_frozen.py $(ECO_RECORD) $(ECO_CONFIG) --check > /dev/null
+	@sed '/^except = \[/{n;s/ "[^"]*",//}' $(ECO_CONFIG) > $(ECO_NEGATIVE)/short.toml
+	@cmp -s $(ECO_CONFIG) $(ECO_NEGATIVE)/short.toml && { echo "no name was dropped"; exit 1; } || true
+	@{ cat $(ECO_RECORD); echo "swapped  _1_ INVx1_ASAP7_75t_L"; } > $(ECO_NEGATIVE)/bad_row.rpt
+	@status=0; \
+	python3 scripts/eco_frozen.py $(ECO_RECORD) $(ECO_NEGATIVE)/short.toml --check > $(ECO_NEGATIVE)/short.log 2>&1 \
+	  && { echo "a configuration with a name left out passed"; status=1; }; \
+	grep -q "not listed \['" $(ECO_NEGATIVE)/short.log || { echo "no missing name reported"; status=1; }; \
+	python3 scripts/eco_frozen.py $(ECO_NEGATIVE)/bad_row.rpt $(ECO_CONFIG) --check > $(ECO_NEGATIVE)/bad_row.log 2>&1 \
+	  && { echo "a record with an unparsed row passed"; status=1; }; \
+	grep -q "unparsed row" $(ECO_NEGATIVE)/bad_row.log || { echo "no unparsed row reported"; status=1; }; \
+	test $$status -eq 0 && echo "eco-frozen-negative: both bad inputs rejected"
