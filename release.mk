@@ -147,6 +147,15 @@ $(HANDOFF)/README.rst: $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES) scripts/handof
 signoff:
 	scripts/signoff_all.sh $(THREADS) $(GRADE)
 
+# Both grades one after the other, so that no two top-level sign-off or flat
+# timing sessions share the machine; the second grade runs even when the
+# first fails, and the target fails if either did.
+.PHONY: signoff-grades
+signoff-grades:
+	scripts/signoff_all.sh $(THREADS) 900; first=$$?; \
+	scripts/signoff_all.sh $(THREADS) 1000; second=$$?; \
+	test $$first -eq 0 -a $$second -eq 0
+
 # The release bars on both levels and the ECO top, side by side, after make
 # signoff. Each
 # run writes to a folder of its own, so the whole run's reports stay.

@@ -27,15 +27,37 @@ summary=$logs/summary.txt
 started=$(date +%s)
 failures=0
 
-# Run a step, log it, note its wall time and status
+# The machine's memory in use, every 10 s, for the peak of each step
+memory=$logs/memory.tsv
+printf "time_s\tused_mb\n" > "$memory"
+( while :; do
+    printf "%d\t%d\n" "$(date +%s)" "$(free -m | awk '/^Mem:/ { print $3 }')" >> "$memory"
+    sleep 10
+  done ) &
+sampler=$!
+trap 'kill $sampler 2>/dev/null' EXIT
+
+# The machine's peak memory in use between two times, in GB
+machine_peak() {
+  awk -v from="$1" -v to="$2" 'NR > 1 && $1 >= from && $1 <= to && $2 > peak { peak = $2 }
+    END { printf "%.1f", peak / 1024 }' "$memory"
+}
+
+# Run a step, log it, note its wall time, the peak resident memory of its
+# largest process, the machine's peak memory in use while it ran, and its
+# status
 step() {
   local name=$1
   shift
   local begin=$(date +%s)
-  "$@" > "$logs/$name.log" 2>&1
+  /usr/bin/time -f "%M" -o "$logs/$name.rss" "$@" > "$logs/$name.log" 2>&1
   local status=$?
+  local end=$(date +%s)
+  local rss
+  rss=$(tail -n 1 "$logs/$name.rss" 2>/dev/null | awk '/^[0-9]+$/ { printf "%.1f", $1 / 1048576 }')
   local line
-  line=$(printf "%-22s %s %5d s" "$name" "$([ $status -eq 0 ] && echo pass || echo FAIL)" $(( $(date +%s) - begin )))
+  line=$(printf "%-22s %s %5d s  largest process %4s GB  machine %4s GB" "$name" \
+    "$([ $status -eq 0 ] && echo pass || echo FAIL)" $(( end - begin )) "${rss:-?}" "$(machine_peak $begin $end)")
   echo "$line" | tee -a "$summary"
   return $status
 }
@@ -75,6 +97,9 @@ top_job=$!
 # ----------------------------------------------------------------------------
 
 step eco-flow make gds-top views-top check-top ECO=1 GRADE=$grade THREADS=$own_threads || failures=$((failures + 1))
+# The ECO configuration lists what this ECO removed and the registers that
+# it added, as its frozen check's exceptions
+step eco-frozen make eco-frozen GRADE=$grade || failures=$((failures + 1))
 step handoff make handoff GRADE=$grade THREADS=$own_threads || failures=$((failures + 1))
 step eco-sims make -k scan-top xcheck-top mbist-netlist eco-bench-rtl eco-bench-netlist ECO=1 GRADE=$grade \
   THREADS=$own_threads || failures=$((failures + 1))
