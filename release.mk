@@ -25,7 +25,9 @@ HANDOFF_TOP_FILES  := $(addprefix $(HANDOFF_TOP)/cgra_array,.gds .lef .slow.lib 
 
 # The final databases are taken as they stand (-o), so that the hand-off
 # never runs a stage of the layout flow, whatever the files' dates.
-# Release 1.2 hands off the tile and the ECO's top
+# The release that the hand-off carries; it hands off the tile and the top
+# with release 1.2's ECO
+RELEASE := 1.3
 handoff:
 	$(MAKE) ECO=1 handoff-release
 
@@ -134,8 +136,8 @@ check-scan-chains:
 # Contents with checksums
 # ----------------------------------------------------------------------------
 
-$(HANDOFF)/README.rst: $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES) scripts/handoff_readme.py
-	python3 scripts/handoff_readme.py $@ $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES)
+$(HANDOFF)/README.rst: $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES) scripts/handoff_readme.py release.mk
+	python3 scripts/handoff_readme.py $(RELEASE) $@ $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES)
 
 # ----------------------------------------------------------------------------
 # Whole sign-off: every level to GDS, the command, then the own checks

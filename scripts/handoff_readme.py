@@ -19,8 +19,12 @@ KINDS = [
     (r"\.(\w+)\.sdc$", "constraints, {} mode"),
 ]
 
-readme = Path(sys.argv[1])
-files = [Path(name) for name in sys.argv[2:]]
+# Usage: handoff_readme.py RELEASE README FILES...
+release = sys.argv[1]
+readme = Path(sys.argv[2])
+files = [Path(name) for name in sys.argv[3:]]
+if not re.fullmatch(r"\d+\.\d+", release):
+    sys.exit(f"{release}: a release number such as 1.3 is expected first")
 
 
 def kind(path):
@@ -51,8 +55,9 @@ commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=
 # ----------------------------------------------------------------------------
 
 lines = ["========", "Hand-off", "========", "",
-         f"These views of release 1.2 were built by ``make handoff`` at commit {commit or 'unknown'}",
-         "from the final databases of the tile and of the top's ECO. Each table gives",
+         f"These views of release {release} were built by ``make handoff`` at commit {commit or 'unknown'}",
+         "from the final databases of the tile and of the top with the ECO of release",
+         "1.2. Each table gives",
          "a level's files with the first 16 hex digits of their SHA-256.", ""]
 levels = {}
 for path in files:
