@@ -177,6 +177,31 @@ release:
 	tail -n 1 $(RELEASE_LOGS)/release-tile.log $(RELEASE_LOGS)/release-top.log $(RELEASE_LOGS)/release-eco.log; \
 	test $$tile -eq 0 -a $$top -eq 0 -a $$eco -eq 0
 
+# The release bars of all six configurations after make signoff-grades, in
+# three queues, so that at most three runs, and three tops, share the
+# machine: the 900 MHz top then the 1,000 MHz ECO top; the 900 MHz ECO top
+# then the 1,000 MHz tile; the 1,000 MHz top then the 900 MHz tile. Each run
+# writes to build/signoff/NAME.release; build/signoff/release_logs gets its
+# log, its largest process's peak memory and a summary.
+.PHONY: release-grades
+RELEASE_QUEUES := cgra_array,cgra_array_1000_eco cgra_array_eco,cgra_tile_1000 cgra_array_1000,cgra_tile
+RELEASE_THREADS ?= 5
+release-grades:
+	@mkdir -p build/signoff/release_logs
+	@echo "started $$(date +%H:%M:%S) at commit $$(git rev-parse --short HEAD)" > build/signoff/release_logs/summary.txt
+	@for queue in $(RELEASE_QUEUES); do \
+	  ( for name in $$(echo $$queue | tr , ' '); do \
+	      begin=$$(date +%s); \
+	      /usr/bin/time -f "%M" -o build/signoff/release_logs/$$name.rss \
+	        signoff run signoff/$$name.toml --release --out build/signoff/$$name.release -j $(RELEASE_THREADS) \
+	        > build/signoff/release_logs/$$name.log 2>&1; \
+	      printf "%-22s exit %d  %5d s  largest process %s kB\n" $$name $$? $$(( $$(date +%s) - begin )) \
+	        "$$(tail -n 1 build/signoff/release_logs/$$name.rss)" >> build/signoff/release_logs/summary.txt; \
+	    done ) & \
+	done; wait
+	@tail -qn 1 $(foreach name,$(subst $(comma), ,$(RELEASE_QUEUES)),build/signoff/release_logs/$(name).log)
+	@! grep -q " exit [^0]" build/signoff/release_logs/summary.txt
+
 # ----------------------------------------------------------------------------
 # Pictures for the documents, drawn from the routed DEFs
 # ----------------------------------------------------------------------------
