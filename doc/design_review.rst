@@ -241,11 +241,11 @@ Table 1. Review findings
 |       |          |                                            | while clocked) is recorded with its  |                      |
 |       |          |                                            | figure.                              |                      |
 +-------+----------+--------------------------------------------+--------------------------------------+----------------------+
-| PR-4  | medium   | Both grades' whole runs, CI and release    | The grades run one after the other   | the release 1.3 run  |
-|       |          | bars shared 48 GB, and the kernel stopped  | or under one lock around each        | (not yet run)        |
-|       |          | two top-level sign-off sessions.           | top-level sign-off and flat timing   |                      |
-|       |          |                                            | session, with each step's peak       |                      |
-|       |          |                                            | memory recorded; at most three tops  |                      |
+| PR-4  | medium   | Both grades' whole runs, CI and release    | The grades run one after the other   | R29: grades one      |
+|       |          | bars shared 48 GB, and the kernel stopped  | or under one lock around each        | after the other,     |
+|       |          | two top-level sign-off sessions.           | top-level sign-off and flat timing   | 25.3 GB at most;     |
+|       |          |                                            | session, with each step's peak       | release bars in      |
+|       |          |                                            | memory recorded; at most three tops  | three queues         |
 |       |          |                                            | at once in the release bars.         |                      |
 +-------+----------+--------------------------------------------+--------------------------------------+----------------------+
 | PR-5  | medium   | Cutting hold buffers on the base could     | The flow's 10 ps hold margin stays;  | R25, R27             |
