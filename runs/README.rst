@@ -43,4 +43,5 @@ hold is the top's.
    R26   tile, 900   e24aadf      signoff   +41.9       0         +10.3      0         0      3,362
    R27   tile, both  965898a      PASS      +38.1       0         +10.0      0         0      see record
    R28   top, 900    6c05630      timing    +126.4      0         +7.5       0         0      see record
+   R29   all six     3934315      release   +38.1       0         +7.5       0         0      see record
    ====  ==========  ===========  ========  ==========  ========  =========  ========  =====  ===========
