@@ -68,13 +68,12 @@ equiv-tile:     $(TILE)/equiv.pass
 # Synthesis
 # ----------------------------------------------------------------------------
 
-# Clock gating by synthesis (at most so many registers a gate) is left off.
-# On the tile, 32 put 96 gates over 2,221 registers and cut its power at the
-# sustained window from 10.83 to 8.15 mW, but the logic's area fell 9% and
-# the outline, which release 1.3 holds, was then 56.9% used against the 62%
-# of the floorplan target (run R26). Gating the context store is therefore
-# left to a release that may size the outline again.
-TILE_CLOCK_GATING :=
+# Clock gating by synthesis: at most 32 registers behind one gate, in sets of
+# four or more, in place of the enable multiplexers of the tile's holding
+# registers. On the tile it put 96 gates over 2,221 registers and cut its
+# power at the sustained window from 10.83 to 8.15 mW (run R26); the outline
+# is sized again for the gated logic (flow/cgra_tile/floorplan.tcl).
+TILE_CLOCK_GATING := 32
 
 # The options are kept in a file of their own, so that a change reruns synthesis
 $(TILE)/synth.options: FORCE

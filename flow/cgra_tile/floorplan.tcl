@@ -49,11 +49,13 @@ proc instance_area {block} {
 
 set cell_area [instance_area $block]
 
-# The outline was sized at RTL freeze from the synthesized cells, the scan
-# flops and the taps at 62%: 270 rows, a 72.9 um square core. Both speed
-# grades keep it, since the top's floorplan and the tile's limits are built
-# around it. An even row count lets a copy flipped about x keep its rails.
-set rows         270
+# The outline is sized at 62% of the gated logic, the scan flops and the
+# taps, and both speed grades keep it, since the top's floorplan, its bumps
+# and the tile's area goals are built on it. At 260 rows (a 70.2 um square
+# core) the floorplans read 61.3% at 900 MHz and 62.1% at 1,000 MHz, and no
+# other even count keeps both within 61 to 63% (258 puts the 1,000 MHz tile
+# at 63.1%). An even row count lets a copy flipped about x keep its rails.
+set rows         260
 set tap_distance 25.0
 
 set core [expr {$rows * $row_height}]
