@@ -295,3 +295,34 @@ eco-frozen-negative:
 	  && { echo "a record with an unparsed row passed"; status=1; }; \
 	grep -q "unparsed row" $(ECO_NEGATIVE)/bad_row.log || { echo "no unparsed row reported"; status=1; }; \
 	test $$status -eq 0 && echo "eco-frozen-negative: both bad inputs rejected"
+
+# ----------------------------------------------------------------------------
+# Supply sources of the top's configurations against the top's grid
+# ----------------------------------------------------------------------------
+
+.PHONY: power-sources power-sources-write power-sources-negative
+
+POWER_GRID    := $(BASE_TOP)/power_sources.toml
+POWER_CONFIGS := signoff/cgra_array$(GRADE_SUFFIX).toml signoff/cgra_array$(GRADE_SUFFIX)_eco.toml
+
+# Fails unless both configurations of the grade feed each rail at the
+# points that the grid stage found under the bumps
+power-sources: $(BASE_TOP)/scan.odb
+	python3 scripts/power_sources.py check $(POWER_GRID) $(POWER_CONFIGS)
+
+# Rewrites the sources from the grid, after a change of the top's outline
+power-sources-write: $(BASE_TOP)/scan.odb
+	python3 scripts/power_sources.py write $(POWER_GRID) $(POWER_CONFIGS)
+
+# A configuration with one VDD point moved off the grid must fail
+POWER_NEGATIVE := build/power_sources_negative$(GRADE_SUFFIX)
+power-sources-negative: $(BASE_TOP)/scan.odb
+	@rm -rf $(POWER_NEGATIVE) && mkdir -p $(POWER_NEGATIVE)
+	@python3 scripts/power_sources.py check $(POWER_GRID) $(firstword $(POWER_CONFIGS)) > /dev/null
+	@sed '/^sources.VDD = \[/{n;s/\["M9", *\([0-9.]*\), *\([0-9]*\)\.\([0-9]*\)\]/["M9", \1, 5\2.\3]/}' \
+	  $(firstword $(POWER_CONFIGS)) > $(POWER_NEGATIVE)/moved.toml
+	@cmp -s $(firstword $(POWER_CONFIGS)) $(POWER_NEGATIVE)/moved.toml && { echo "no point was moved"; exit 1; } || true
+	@python3 scripts/power_sources.py check $(POWER_GRID) $(POWER_NEGATIVE)/moved.toml > $(POWER_NEGATIVE)/moved.log 2>&1 \
+	  && { echo "a configuration with a moved point passed"; exit 1; } || true
+	@grep -q "^FAIL .*sources.VDD" $(POWER_NEGATIVE)/moved.log || { echo "no moved point reported"; exit 1; }
+	@echo "power-sources-negative: a moved source point rejected"

@@ -14,10 +14,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Bumps stand on a 50 um pitch, centred on the die, VDD and VSS alternating
 # in both directions. Each bump sits over a pair of M9 straps of either net.
+# The outer bumps' centres keep one pad width from the die edge. Dividing
+# the die by the pitch instead drops a column near 345 um and leaves the end
+# tiles under a single column.
 set bump_pitch 50.0
 set pad_size   16.0
-set bump_columns [expr {int($die_width / $bump_pitch)}]
-set bump_rows    [expr {int($die_height / $bump_pitch)}]
+set bump_columns [expr {int(($die_width - 2 * $pad_size) / $bump_pitch) + 1}]
+set bump_rows    [expr {int(($die_height - 2 * $pad_size) / $bump_pitch) + 1}]
 set bump_left    [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2.0}]
 set bump_bottom  [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2.0}]
 
