@@ -95,37 +95,38 @@ reason = "lockup latches of the scan chains, one before each tile's scan_in and 
 
 # Supply bumps stand on a 50 um pitch, VDD and VSS alternating in both
 # directions. Each bump feeds its net at the M9 straps under its 16 um pad,
-# at the bump's height.
+# at the bump's height. The two source lists are generated from the grid
+# stage's points by scripts/power_sources.py (make power-sources-write).
 [power]
 # Power window: the sustained covariance jobs, as the workload run prints
 # them; the specification bounds the activity for power by this window
 from_ns = "sustained_start_ns"
 to_ns   = "sustained_end_ns"
 sources.VDD = [
-  ["M9",  22.490,  31.920], ["M9",  27.490,  31.920], ["M9",  32.490,  31.920], ["M9", 122.490,  31.920],
-  ["M9", 127.490,  31.920], ["M9", 132.490,  31.920], ["M9", 222.490,  31.920], ["M9", 227.490,  31.920],
-  ["M9", 232.490,  31.920], ["M9", 322.490,  31.920], ["M9", 327.490,  31.920], ["M9", 332.490,  31.920],
-  ["M9",  72.490,  81.920], ["M9",  77.490,  81.920], ["M9",  82.490,  81.920], ["M9", 172.490,  81.920],
-  ["M9", 177.490,  81.920], ["M9", 182.490,  81.920], ["M9", 272.490,  81.920], ["M9", 277.490,  81.920],
-  ["M9", 282.490,  81.920], ["M9",  22.490, 131.920], ["M9",  27.490, 131.920], ["M9",  32.490, 131.920],
-  ["M9", 122.490, 131.920], ["M9", 127.490, 131.920], ["M9", 132.490, 131.920], ["M9", 222.490, 131.920],
-  ["M9", 227.490, 131.920], ["M9", 232.490, 131.920], ["M9", 322.490, 131.920], ["M9", 327.490, 131.920],
-  ["M9", 332.490, 131.920], ["M9",  72.490, 181.920], ["M9",  77.490, 181.920], ["M9",  82.490, 181.920],
-  ["M9", 172.490, 181.920], ["M9", 177.490, 181.920], ["M9", 182.490, 181.920], ["M9", 272.490, 181.920],
-  ["M9", 277.490, 181.920], ["M9", 282.490, 181.920]
+  ["M9",  17.090,  29.220], ["M9",  22.090,  29.220], ["M9",  27.090,  29.220], ["M9", 117.090,  29.220],
+  ["M9", 122.090,  29.220], ["M9", 127.090,  29.220], ["M9", 217.090,  29.220], ["M9", 222.090,  29.220],
+  ["M9", 227.090,  29.220], ["M9", 317.090,  29.220], ["M9", 322.090,  29.220], ["M9", 327.090,  29.220],
+  ["M9",  67.090,  79.220], ["M9",  72.090,  79.220], ["M9",  77.090,  79.220], ["M9", 167.090,  79.220],
+  ["M9", 172.090,  79.220], ["M9", 177.090,  79.220], ["M9", 267.090,  79.220], ["M9", 272.090,  79.220],
+  ["M9", 277.090,  79.220], ["M9",  17.090, 129.220], ["M9",  22.090, 129.220], ["M9",  27.090, 129.220],
+  ["M9", 117.090, 129.220], ["M9", 122.090, 129.220], ["M9", 127.090, 129.220], ["M9", 217.090, 129.220],
+  ["M9", 222.090, 129.220], ["M9", 227.090, 129.220], ["M9", 317.090, 129.220], ["M9", 322.090, 129.220],
+  ["M9", 327.090, 129.220], ["M9",  67.090, 179.220], ["M9",  72.090, 179.220], ["M9",  77.090, 179.220],
+  ["M9", 167.090, 179.220], ["M9", 172.090, 179.220], ["M9", 177.090, 179.220], ["M9", 267.090, 179.220],
+  ["M9", 272.090, 179.220], ["M9", 277.090, 179.220]
 ]
 sources.VSS = [
-  ["M9",  74.990,  31.920], ["M9",  79.990,  31.920], ["M9",  84.990,  31.920], ["M9", 174.990,  31.920],
-  ["M9", 179.990,  31.920], ["M9", 184.990,  31.920], ["M9", 274.990,  31.920], ["M9", 279.990,  31.920],
-  ["M9", 284.990,  31.920], ["M9",  24.990,  81.920], ["M9",  29.990,  81.920], ["M9",  34.990,  81.920],
-  ["M9", 124.990,  81.920], ["M9", 129.990,  81.920], ["M9", 134.990,  81.920], ["M9", 224.990,  81.920],
-  ["M9", 229.990,  81.920], ["M9", 234.990,  81.920], ["M9", 324.990,  81.920], ["M9", 329.990,  81.920],
-  ["M9", 334.990,  81.920], ["M9",  74.990, 131.920], ["M9",  79.990, 131.920], ["M9",  84.990, 131.920],
-  ["M9", 174.990, 131.920], ["M9", 179.990, 131.920], ["M9", 184.990, 131.920], ["M9", 274.990, 131.920],
-  ["M9", 279.990, 131.920], ["M9", 284.990, 131.920], ["M9",  24.990, 181.920], ["M9",  29.990, 181.920],
-  ["M9",  34.990, 181.920], ["M9", 124.990, 181.920], ["M9", 129.990, 181.920], ["M9", 134.990, 181.920],
-  ["M9", 224.990, 181.920], ["M9", 229.990, 181.920], ["M9", 234.990, 181.920], ["M9", 324.990, 181.920],
-  ["M9", 329.990, 181.920], ["M9", 334.990, 181.920]
+  ["M9",  69.590,  29.220], ["M9",  74.590,  29.220], ["M9",  79.590,  29.220], ["M9", 169.590,  29.220],
+  ["M9", 174.590,  29.220], ["M9", 179.590,  29.220], ["M9", 269.590,  29.220], ["M9", 274.590,  29.220],
+  ["M9", 279.590,  29.220], ["M9",  19.590,  79.220], ["M9",  24.590,  79.220], ["M9",  29.590,  79.220],
+  ["M9", 119.590,  79.220], ["M9", 124.590,  79.220], ["M9", 129.590,  79.220], ["M9", 219.590,  79.220],
+  ["M9", 224.590,  79.220], ["M9", 229.590,  79.220], ["M9", 319.590,  79.220], ["M9", 324.590,  79.220],
+  ["M9", 329.590,  79.220], ["M9",  69.590, 129.220], ["M9",  74.590, 129.220], ["M9",  79.590, 129.220],
+  ["M9", 169.590, 129.220], ["M9", 174.590, 129.220], ["M9", 179.590, 129.220], ["M9", 269.590, 129.220],
+  ["M9", 274.590, 129.220], ["M9", 279.590, 129.220], ["M9",  19.590, 179.220], ["M9",  24.590, 179.220],
+  ["M9",  29.590, 179.220], ["M9", 119.590, 179.220], ["M9", 124.590, 179.220], ["M9", 129.590, 179.220],
+  ["M9", 219.590, 179.220], ["M9", 224.590, 179.220], ["M9", 229.590, 179.220], ["M9", 319.590, 179.220],
+  ["M9", 324.590, 179.220], ["M9", 329.590, 179.220]
 ]
 
 # Port budgets in the modes that the locked limits leave out
@@ -174,3 +175,7 @@ figure = "power_goal_margin_mw"
 value  = "power_mw - (24.0 + 0.9 * (139.793 - 24.0))"
 max    = 0.0
 
+# Outline of release 1.4, derived from the 72.36 um tile: 346.68 x 208.44 um
+[[goal]]
+figure = "die_area_um2"
+max    = 72262.0

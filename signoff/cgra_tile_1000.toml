@@ -83,10 +83,13 @@ reason = "each term carries its partial index and round bits, so the tile needs 
 from_ns = "sustained_start_ns"
 to_ns   = "sustained_end_ns"
 
-# Release 1.3 lowers power at 900 MHz and raises it at no level: at most this
-# configuration's power at the sustained window on the release 1.2
-# databases (run R25)
+# Power rises at no level against release 1.3: at most this configuration's
+# power at the sustained window in run R29
 [[goal]]
 figure = "power_mw"
-max    = 12.200
+max    = 11.852
 
+# Outline of release 1.4: 260 rows of the gated tile, a 72.36 um square die
+[[goal]]
+figure = "die_area_um2"
+max    = 5236.0
