@@ -78,6 +78,7 @@ tile_job=$!
 own_threads=$(( threads / 2 > 1 ? threads / 2 : 1 ))
 step top-flow make gds-top views-top check-top GRADE=$grade THREADS=$own_threads || failures=$((failures + 1))
 step check-scan-chains make check-scan-chains GRADE=$grade || failures=$((failures + 1))
+step power-sources make power-sources power-sources-negative GRADE=$grade || failures=$((failures + 1))
 step netlist-sims make -k scan-tile xcheck-tile scan-top xcheck-top mbist-netlist GRADE=$grade THREADS=$own_threads \
   || failures=$((failures + 1))
 step flat-timing make -k -j 2 flat-timing GRADE=$grade THREADS=2 || failures=$((failures + 1))
