@@ -35,10 +35,18 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 
 # Each tile clock pin is timed early by the insertion delay that its timing
-# view gives, so that the tiles' registers meet the top's
+# view gives, so that the tiles' registers meet the top's.
+#
+# The skew limit is a tenth of the period, not a fixed time. The builder
+# keeps part of the limit back for what legalizing and routing add to a tree
+# that is skewed on purpose, and that part grows with the tiles' insertion
+# delay (47 ps at 900 MHz, 52 ps at 1,000 MHz in release 1.3). A limit of
+# 30 ps left the builder no room, and at 1,000 MHz it then drove every leaf
+# at the sharpest slew, with 483 buffers where 320 do (run R30).
+set tree_skew_limit [expr {$::cgra_period / 10.0}]
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -max_skew 30
+  -max_skew $tree_skew_limit
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
