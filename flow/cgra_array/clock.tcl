@@ -146,9 +146,10 @@ estimate_parasitics -placement
 # are short and keep ample setup slack.
 source flow/lib/clock_arrivals.tcl
 
-# Move a clock input up the tree, a level at a time, until the mean arrival
-# at its sinks is no later than its target at each corner that has one
-proc clock_ahead {input sinks targets} {
+# Move a clock input up the tree, a level at a time and at most so many,
+# until the mean arrival at its sinks is no later than its target at each
+# corner that has one
+proc clock_ahead {input sinks targets {level_limit 6}} {
   set levels 0
   while {1} {
     set late 0
@@ -162,7 +163,7 @@ proc clock_ahead {input sinks targets} {
         set late 1
       }
     }
-    if {!$late || $levels >= 6} break
+    if {!$late || $levels >= $level_limit} break
     set driver NULL
     foreach pin [[$input getNet] getITerms] {
       if {[$pin isOutputSignal]} {
@@ -177,21 +178,60 @@ proc clock_ahead {input sinks targets} {
   list $levels [dict get $arrivals fast] [dict get $arrivals slow]
 }
 
+# The read paths (rd_out into the spine's bank_word registers) have no
+# budget, and their slack at SS is the SRAM's clock-to-output against how
+# far its clock leads the first of those registers. Each SRAM is therefore
+# also moved up until it leads them at the slow corner by no less than it
+# did in release 1.3. The floors below, in ps, are the leads that R29's
+# clock stage left (its clock.odb, placement estimates, SS), rounded down to
+# a tenth of a ps. The stage fails if a lead ends under its floor.
+set read_lead_floors {
+  1111 {
+    g_bank[0]  52.6   g_bank[1]  56.4   g_bank[2]  46.7   g_bank[3]  62.4
+    g_bank[4]  46.4   g_bank[5] 119.0   g_bank[6]  51.9   g_bank[7]  77.3
+  }
+  1000 {
+    g_bank[0]  46.9   g_bank[1]  83.7   g_bank[2]  55.2   g_bank[3]  77.3
+    g_bank[4]  73.5   g_bank[5]  86.5   g_bank[6]  88.1   g_bank[7]  53.9
+  }
+}
+if {![dict exists $read_lead_floors $::cgra_period]} {
+  error "clock: no SRAM read lead floors for a period of $::cgra_period ps"
+}
+set read_floors [dict get $read_lead_floors $::cgra_period]
+
+# The later steps (the other SRAMs' moves, the load port's gates,
+# legalizing and repair of long wires) took up to 3.6 ps off these leads on
+# R29's tree, so the moves aim 5 ps over them
+set read_lead_margin 5.0
+
 set sram_lead 30.0
 foreach inst $srams {
   set bank_name [regsub {\.u_sram.*} [$inst getName] {}]
-  set pattern "[string map {[ \\[ ] \\]} $bank_name].u_addr_gen.ram_*/CLK"
-  set registers [get_pins $pattern]
-  if {![llength $registers]} {
-    error "clock: no address or data registers found for [$inst getName]"
+  set bank [string map {\\ {}} $bank_name]
+  set bank_pattern [string map {[ \\[ ] \\]} $bank_name]
+  set registers [get_pins $bank_pattern.u_addr_gen.ram_*/CLK]
+  set readers [get_pins u_spine.$bank_pattern.bank_word*/CLK]
+  if {![llength $registers] || ![llength $readers] || ![dict exists $read_floors $bank]} {
+    error "clock: no address, data or bank_word registers, or no read lead floor, for [$inst getName]"
   }
-  lassign [arrival_spread $registers clk fast] least mean most count
-  set targets [dict create fast [expr {$mean - $sram_lead}]]
   set sram_pin [get_pins "[string map {[ \\[ ] \\]} [$inst getName]]/clk"]
   set input [[$block findInst "sram_clock_buffer_[lsearch $srams $inst]"] findITerm A]
-  lassign [clock_ahead $input $sram_pin $targets] levels fast slow
-  puts [format "clock: %s at %.1f ps, %d levels up, its registers at %.1f ps (fast)" \
-    [$inst getName] $fast $levels [expr {[dict get $targets fast] + $sram_lead}]]
+
+  # The targets are measured again after each level, because the SRAM's
+  # buffer loads the net that it moves to and so delays the registers below
+  set levels 0
+  while {$levels < 6} {
+    lassign [arrival_spread $registers clk fast] least mean most count
+    set first_reader [lindex [arrival_spread $readers clk slow] 0]
+    set targets [dict create fast [expr {$mean - $sram_lead}] \
+                             slow [expr {$first_reader - [dict get $read_floors $bank] - $read_lead_margin}]]
+    if {![lindex [clock_ahead $input $sram_pin $targets 1] 0]} break
+    incr levels
+  }
+  puts [format "clock: %s at %.1f ps fast and %.1f ps slow, %d levels up, its registers at %.1f ps fast, its first bank_word register at %.1f ps slow" \
+    [$inst getName] [pin_arrival $sram_pin clk fast] [pin_arrival $sram_pin clk slow] $levels \
+    [lindex [arrival_spread $registers clk fast] 1] [lindex [arrival_spread $readers clk slow] 0]]
 }
 
 # ----------------------------------------------------------------------------
@@ -290,6 +330,54 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 report_clock_skew -digits 1 > $reports/clock_skew.rpt
 report_hold_classes $reports/clock_hold_repaired.rpt 10
 source flow/cgra_array/clock_report.tcl
+
+# ----------------------------------------------------------------------------
+# SRAM leads
+# ----------------------------------------------------------------------------
+
+set lead_rows [list "SRAM clock leads and the slack of its read paths at SS, in ps" \
+  [format "%-10s %8s %8s %8s %9s %9s %9s" SRAM "read SS" floor "read FF" "write FF" "to words" "any"]]
+set short_leads {}
+foreach inst $srams {
+  set bank_name [regsub {\.u_sram.*} [$inst getName] {}]
+  set bank [string map {\\ {}} $bank_name]
+  set bank_pattern [string map {[ \\[ ] \\]} $bank_name]
+  set sram_pattern [string map {[ \\[ ] \\]} [$inst getName]]
+  set sram_pin [get_pins $sram_pattern/clk]
+  set readers [get_pins u_spine.$bank_pattern.bank_word*/CLK]
+  foreach corner {slow fast} {
+    dict set read_lead $corner [expr {[lindex [arrival_spread $readers clk $corner] 0] \
+                                     - [pin_arrival $sram_pin clk $corner]}]
+  }
+  set write_lead [expr {[lindex [arrival_spread [get_pins $bank_pattern.u_addr_gen.ram_*/CLK] clk fast] 1] \
+                      - [pin_arrival $sram_pin clk fast]}]
+
+  set read_data [get_pins $sram_pattern/rd_out*]
+  set word_paths [find_timing_paths -from $read_data -to [get_pins u_spine.$bank_pattern.bank_word*/D] \
+                    -path_delay max -scene slow]
+  set all_paths [find_timing_paths -from $read_data -path_delay max -scene slow]
+  if {![llength $word_paths] || ![llength $all_paths]} {
+    error "clock: no timed read path from [$inst getName]"
+  }
+
+  set floor [dict get $read_floors $bank]
+  lappend lead_rows [format "%-10s %8.1f %8.1f %8.1f %9.1f %9.1f %9.1f" $bank [dict get $read_lead slow] $floor \
+    [dict get $read_lead fast] $write_lead [get_property [lindex $word_paths 0] slack] \
+    [get_property [lindex $all_paths 0] slack]]
+  if {[dict get $read_lead slow] < $floor} {
+    lappend short_leads [format "%s %.1f ps (floor %.1f)" $bank [dict get $read_lead slow] $floor]
+  }
+}
+
+set handle [open $reports/clock_sram_leads.rpt w]
+foreach row $lead_rows {
+  puts $handle $row
+  puts "sram leads: $row"
+}
+close $handle
+if {[llength $short_leads]} {
+  error "clock: SRAM read leads under their floors at SS: [join $short_leads {, }]"
+}
 
 write_db $build/clock.odb
 write_def $build/clock.def
