@@ -87,9 +87,11 @@ foreach inst [$block getInsts] {
   dict set leaves [$net getName] [list $net {*}[[$driver getInst] getLocation]]
 }
 
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the net
-# that feeds the nearest leaf buffer, so that it is clocked with the
-# registers around it and its pin and wire load no leaf
+# Each SRAM is clocked through two buffers of its own, fed from the net that
+# feeds the nearest leaf buffer, so that it is clocked with the registers
+# around it and its pin and wire load no leaf. One stands beside the SRAM's
+# clock pin, so that the pin gets a sharp edge. The other, its feeder,
+# starts beside that leaf buffer and is moved up the tree below.
 set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set bank 0
 foreach inst $srams {
@@ -109,11 +111,11 @@ foreach inst $srams {
   }
   foreach driver [$nearest getITerms] {
     if {[$driver isOutputSignal]} {
-      set feed [[[$driver getInst] findITerm A] getNet]
+      set leaf_buffer [$driver getInst]
     }
   }
 
-  # The buffer stands just outside the SRAM's pin edge
+  # The pin's buffer stands just outside the SRAM's pin edge
   set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$bank]
   set box [$inst getBBox]
   if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
@@ -123,11 +125,20 @@ foreach inst $srams {
   }
   $buffer setLocation $buffer_x $pin_y
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $feed
   set output [odb::dbNet_create $block sram_clock_$bank]
   [$buffer findITerm Y] connect $output
   $pin connect $output
   $output setSigType CLOCK
+
+  set feeder [odb::dbInst_create $block $buffer_master sram_clock_feeder_$bank]
+  lassign [$leaf_buffer getLocation] leaf_x leaf_y
+  $feeder setLocation [expr {$leaf_x + [[$leaf_buffer getMaster] getWidth]}] $leaf_y
+  $feeder setPlacementStatus PLACED
+  [$feeder findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  set feed [odb::dbNet_create $block sram_clock_feed_$bank]
+  [$feeder findITerm Y] connect $feed
+  [$buffer findITerm A] connect $feed
+  $feed setSigType CLOCK
   puts [format "clock: %s clocked beside the leaf buffer of %s, %.1f um away" \
     [$inst getName] [$nearest getName] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
   incr bank
@@ -140,7 +151,7 @@ estimate_parasitics -placement
 
 # An SRAM input needs 50 ps of hold, and the registers that drive it sit
 # behind a clock gate, so clocked with them an SRAM took two or three hold
-# buffers on each of its 73 inputs. Each SRAM's buffer is moved up the tree,
+# buffers on each of its 73 inputs. Each SRAM's feeder is moved up the tree,
 # a level at a time, until the SRAM is clocked at least 30 ps before its
 # address and data registers at the fast corner. Their paths into the SRAM
 # are short and keep ample setup slack.
@@ -201,8 +212,8 @@ if {![dict exists $read_lead_floors $::cgra_period]} {
 set read_floors [dict get $read_lead_floors $::cgra_period]
 
 # The later steps (the other SRAMs' moves, the load port's gates,
-# legalizing and repair of long wires) took up to 3.6 ps off these leads on
-# R29's tree, so the moves aim 5 ps over them
+# legalizing and repair) took up to 4.5 ps off these leads on R29's
+# placements, so the moves aim 5 ps over them
 set read_lead_margin 5.0
 
 set sram_lead 30.0
@@ -216,10 +227,13 @@ foreach inst $srams {
     error "clock: no address, data or bank_word registers, or no read lead floor, for [$inst getName]"
   }
   set sram_pin [get_pins "[string map {[ \\[ ] \\]} [$inst getName]]/clk"]
-  set input [[$block findInst "sram_clock_buffer_[lsearch $srams $inst]"] findITerm A]
+  set input [[$block findInst "sram_clock_feeder_[lsearch $srams $inst]"] findITerm A]
 
-  # The targets are measured again after each level, because the SRAM's
-  # buffer loads the net that it moves to and so delays the registers below
+  # After each level the feeder is placed beside the driver of the net that
+  # it now hangs on. A buffer left beside its SRAM would hang its long wire
+  # on a trunk a few levels up, and at 1,000 MHz that made every register
+  # 14 ps later at SS. The targets are measured again after each level, as
+  # the feeder's pin still loads that net a little.
   set levels 0
   while {$levels < 6} {
     lassign [arrival_spread $registers clk fast] least mean most count
@@ -228,6 +242,14 @@ foreach inst $srams {
                              slow [expr {$first_reader - [dict get $read_floors $bank] - $read_lead_margin}]]
     if {![lindex [clock_ahead $input $sram_pin $targets 1] 0]} break
     incr levels
+    foreach pin [[$input getNet] getITerms] {
+      if {[$pin isOutputSignal]} {
+        set upper [$pin getInst]
+        lassign [$upper getLocation] upper_x upper_y
+        [$input getInst] setLocation [expr {$upper_x + [[$upper getMaster] getWidth]}] $upper_y
+      }
+    }
+    estimate_parasitics -placement
   }
   puts [format "clock: %s at %.1f ps fast and %.1f ps slow, %d levels up, its registers at %.1f ps fast, its first bank_word register at %.1f ps slow" \
     [$inst getName] [pin_arrival $sram_pin clk fast] [pin_arrival $sram_pin clk slow] $levels \
