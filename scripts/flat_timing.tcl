@@ -4,6 +4,7 @@
 
 suppress_msg 1212
 source flow/lib/cells.tcl
+source flow/lib/register_clocks.tcl
 
 set mode         $::env(MODE)
 set tile_netlist [expr {[info exists ::env(TILE_NETLIST)] ? $::env(TILE_NETLIST) : "build/cgra_tile/final/cgra_tile.v"}]
@@ -114,6 +115,18 @@ foreach line [split $sdc_messages \n] {
   }
 }
 
+# SCAN_EN_CASE=port leaves scan_en held at the port in shift, as flat timing
+# once had it, so that the clock check below can be seen to fail
+set scan_en_case [expr {[info exists ::env(SCAN_EN_CASE)] ? $::env(SCAN_EN_CASE) : "flops"}]
+if {$scan_en_case ni {flops port}} {
+  puts "flat timing: SCAN_EN_CASE is flops or port, not $scan_en_case"
+  puts "FAIL"
+  exit 1
+}
+if {$mode eq "shift" && $scan_en_case eq "flops"} {
+  puts "shift: scan_en held at 1 on [hold_scan_enable_on_flops] scan flop SE pins, clock gates free"
+}
+
 report_worst_slack -max
 report_worst_slack -min
 
@@ -144,6 +157,15 @@ foreach clock [all_clocks] {
   if {[in_tile [get_full_name $pin]]} { lappend failures "constraint: the budgets of $name count from a tile register" }
 }
 puts ""
+
+# ----------------------------------------------------------------------------
+# Registers without a clock edge
+# ----------------------------------------------------------------------------
+
+lassign [registers_without_clock] register_pins unclocked
+if {[llength $unclocked]} {
+  lappend failures "register clocks: [llength $unclocked] of $register_pins get no clock edge"
+}
 
 # ----------------------------------------------------------------------------
 # Worst slack of every path through a set of pins
@@ -230,6 +252,10 @@ foreach corner $corners {
   }
 }
 puts $line
+puts ""
+puts [format "%-28s %10d" "register clock pins" $register_pins]
+puts [format "%-28s %10d" "  without a clock edge" [llength $unclocked]]
+foreach pin [lrange $unclocked 0 4] { puts "  no clock edge at $pin" }
 
 for {set source 0} {$source < 7} {incr source} {
   set target [expr {$source + 1}]

@@ -1,0 +1,63 @@
+# ============================================================================
+# register_clocks.tcl : scan enable held on the flops, clock check
+# ============================================================================
+
+# An ICG whose SE is held at 1 passes only the falling edge of its clock in
+# the timer, and the registers behind it go untimed without a message. In
+# shift the constraints hold scan_en at the port, which reaches the gates' SE
+# as well, so the case analysis is moved to the scan flops' SE pins and the
+# gates' test enables are left free. Returns the number of pins held.
+proc hold_scan_enable_on_flops {} {
+  unset_case_analysis [get_ports scan_en]
+  set flops [concat [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"] \
+                    [get_cells -quiet -hierarchical -filter "ref_name =~ SDFL*"]]
+  if {![llength $flops]} { error "no scan flops to hold scan_en on" }
+  set pins [get_pins -of_objects $flops -filter "lib_pin_name == SE"]
+  set_case_analysis 1 $pins
+  return [llength $pins]
+}
+
+# Clock edges that a register's launch and checks use at its clock pin
+proc register_edges {vertex} {
+  set edges {}
+  set iterator [$vertex out_edge_iterator]
+  while {[$iterator has_next]} {
+    set edge [$iterator next]
+    if {[$edge role] ni {"Reg Clk to Q" "Latch En to Q" setup hold}} continue
+    lappend edges [[lindex [$edge timing_arcs] 0] from_edge_name]
+  }
+  $iterator finish
+  return [lsort -unique $edges]
+}
+
+proc clock_arrives {vertex edge} {
+  set paths [$vertex path_iterator $edge max]
+  set found 0
+  while {!$found && [$paths has_next]} {
+    set found [regexp {\(clock (prop|ideal)\)} [[$paths next] tag]]
+  }
+  $paths finish
+  return $found
+}
+
+# {checked {clock pins}}: every register and latch clock pin outside the
+# macros, and those where one of the edges that the register uses arrives
+# from no clock
+proc registers_without_clock {} {
+  sta::worst_slack_cmd max
+  set checked 0
+  set missing {}
+  foreach pin [all_registers -clock_pins] {
+    set instance [$pin instance]
+    if {[get_property $instance is_memory] || [get_property $instance is_macro]} continue
+    incr checked
+    set vertex [lindex [$pin vertices] 0]
+    foreach edge [register_edges $vertex] {
+      if {![clock_arrives $vertex $edge]} {
+        lappend missing [get_full_name $pin]
+        break
+      }
+    }
+  }
+  return [list $checked $missing]
+}
