@@ -4,6 +4,7 @@
 
 suppress_msg 1212
 source flow/lib/cells.tcl
+source flow/lib/register_clocks.tcl
 
 set level $::env(LEVEL)
 set mode  $::env(MODE)
@@ -123,6 +124,25 @@ if {$status} { fail "$sdc: $message" }
 foreach text [split $sdc_messages \n] {
   if {[regexp {not found|matches nothing|does nothing|ignored} $text]} { fail "$sdc: $text" }
 }
+
+# Only what the constraints set is counted
+foreach command {set_false_path set_multicycle_path set_max_delay set_min_delay set_case_analysis} {
+  rename $command {}
+  rename ::original_$command $command
+}
+
+# ----------------------------------------------------------------------------
+# Scan enable in shift and registers without a clock edge
+# ----------------------------------------------------------------------------
+
+if {$mode eq "shift"} {
+  puts "shift: scan_en held at 1 on [hold_scan_enable_on_flops] scan flop SE pins, clock gates free"
+}
+
+lassign [registers_without_clock] register_pins unclocked
+puts "register clock pins: $register_pins, [llength $unclocked] without a clock edge"
+foreach pin [lrange $unclocked 0 4] { puts "  no clock edge at $pin" }
+if {[llength $unclocked]} { fail "[llength $unclocked] of $register_pins register clock pins get no clock edge in $mode" }
 
 # ----------------------------------------------------------------------------
 # Endpoints of each exception
