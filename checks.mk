@@ -2,7 +2,8 @@
 # checks.mk : flat timing, mutant proofs and target checks
 # ============================================================================
 
-.PHONY: flat-timing flat-timing-negative mutant-proofs mutant-proofs-negative check-targets check-view-timing
+.PHONY: flat-timing flat-timing-negative flat-timing-untimed-negative mutant-proofs mutant-proofs-negative \
+        check-targets check-view-timing
 
 CHECKS       := build/checks$(GRADE_SUFFIX)$(ECO_SUFFIX)
 FLAT_MODES   ?= func shift capture mbist
@@ -53,6 +54,21 @@ flat-timing-negative:
 	  if grep -Eq 'does not exist|^FAIL  constraint' $$log; then echo "flat timing failed on its inputs, see $$log"; status=1; fi; \
 	done; \
 	test $$status = 0 && echo "flat timing rejected $(FLAT_NEGATIVE_SDC)"; exit $$status
+
+# With scan_en held at the port in shift, the clock gates pass no rising edge
+# and the registers behind them go untimed. The shift session must then fail
+# on its clock check, and on nothing in its inputs.
+flat-timing-untimed-negative:
+	@mkdir -p $(CHECKS)
+	@log=$(CHECKS)/flat_untimed_negative.log; status=0; \
+	MODE=shift CORNER=slow SCAN_EN_CASE=port FLAT_SDC=$(TOP_SDC_DIR)/shift.sdc $(FLAT_INPUTS) \
+	  sta -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $$log 2>&1; \
+	grep -A6 '^register clock pins' $$log; \
+	grep -Eq '^FAIL  register clocks: [1-9][0-9]* of [0-9]+ get no clock edge$$' $$log \
+	  || { echo "flat timing missed the registers without a clock edge, see $$log"; status=1; }; \
+	tail -1 $$log | grep -qx FAIL || { echo "flat timing did not fail, see $$log"; status=1; }; \
+	if grep -Eq 'does not exist|^FAIL  constraint' $$log; then echo "flat timing failed on its inputs, see $$log"; status=1; fi; \
+	test $$status = 0 && echo "flat timing rejected scan_en held at the port in shift"; exit $$status
 
 # ----------------------------------------------------------------------------
 # Mutants that change no output where the design reads it

@@ -81,6 +81,7 @@ step check-scan-chains make check-scan-chains GRADE=$grade || failures=$((failur
 step netlist-sims make -k scan-tile xcheck-tile scan-top xcheck-top mbist-netlist GRADE=$grade THREADS=$own_threads \
   || failures=$((failures + 1))
 step flat-timing make -k -j 2 flat-timing GRADE=$grade THREADS=2 || failures=$((failures + 1))
+step flat-timing-untimed make flat-timing-untimed-negative GRADE=$grade THREADS=2 || failures=$((failures + 1))
 step view-timing make check-view-timing GRADE=$grade THREADS=$own_threads || failures=$((failures + 1))
 wait $tile_job || failures=$((failures + 1))
 
