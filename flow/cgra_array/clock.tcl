@@ -233,9 +233,11 @@ foreach inst $srams {
   # it now hangs on. A buffer left beside its SRAM would hang its long wire
   # on a trunk a few levels up, and at 1,000 MHz that made every register
   # 14 ps later at SS. The targets are measured again after each level, as
-  # the feeder's pin still loads that net a little.
+  # the feeder's pin still loads that net a little. On the gated tiles three
+  # of the 1,000 MHz SRAMs needed seven and eight levels to reach their
+  # floors, so the climb stops at nine.
   set levels 0
-  while {$levels < 6} {
+  while {$levels < 9} {
     lassign [arrival_spread $registers clk fast] least mean most count
     set first_reader [lindex [arrival_spread $readers clk slow] 0]
     set targets [dict create fast [expr {$mean - $sram_lead}] \
