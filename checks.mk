@@ -2,7 +2,7 @@
 # checks.mk : flat timing, mutant proofs and target checks
 # ============================================================================
 
-.PHONY: flat-timing flat-timing-negative flat-timing-untimed-negative mutant-proofs mutant-proofs-negative \
+.PHONY: flat-timing flat-timing-negative flat-timing-untimed-negative register-clocks-cases mutant-proofs mutant-proofs-negative \
         check-targets check-view-timing
 
 CHECKS       := build/checks$(GRADE_SUFFIX)$(ECO_SUFFIX)
@@ -69,6 +69,21 @@ flat-timing-untimed-negative:
 	tail -1 $$log | grep -qx FAIL || { echo "flat timing did not fail, see $$log"; status=1; }; \
 	if grep -Eq 'does not exist|^FAIL  constraint' $$log; then echo "flat timing failed on its inputs, see $$log"; status=1; fi; \
 	test $$status = 0 && echo "flat timing rejected scan_en held at the port in shift"; exit $$status
+
+# The register clock check on a two-gate netlist in shift
+# (tests/register_clocks): with scan_en held at the port it must report both
+# flops, with scan_en held on the flops it must report the flop behind the
+# gate whose enable is tied low, and with constant enables freed it must
+# report none and time that flop's scan input.
+.PHONY: register-clocks-cases
+register-clocks-cases:
+	@mkdir -p build/checks
+	@status=0; for case in port flops freed; do \
+	  log=build/checks/register_clocks_$$case.log; \
+	  CASE=$$case sta -no_splash -exit tests/register_clocks/check.tcl > $$log 2>&1; \
+	  printf "%-6s %s, %s\n" $$case "$$(grep '^unclocked:' $$log)" "$$(grep '^si to f0:' $$log)"; \
+	  tail -1 $$log | grep -qx PASS || { echo "register clock case $$case: see $$log"; status=1; }; \
+	done; exit $$status
 
 # ----------------------------------------------------------------------------
 # Mutants that change no output where the design reads it

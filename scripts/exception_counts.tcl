@@ -138,6 +138,9 @@ foreach command {set_false_path set_multicycle_path set_max_delay set_min_delay 
 if {$mode eq "shift"} {
   puts "shift: scan_en held at 1 on [hold_scan_enable_on_flops] scan flop SE pins, clock gates free"
 }
+set freed_enables [free_constant_gate_enables]
+puts "clock gate enables held constant, taken off their nets: [llength $freed_enables]"
+foreach pin $freed_enables { puts "  $pin" }
 
 lassign [registers_without_clock] register_pins unclocked
 puts "register clock pins: $register_pins, [llength $unclocked] without a clock edge"

@@ -126,6 +126,9 @@ if {$scan_en_case ni {flops port}} {
 if {$mode eq "shift" && $scan_en_case eq "flops"} {
   puts "shift: scan_en held at 1 on [hold_scan_enable_on_flops] scan flop SE pins, clock gates free"
 }
+set freed_enables [free_constant_gate_enables]
+puts "clock gate enables held constant, taken off their nets: [llength $freed_enables]"
+foreach pin $freed_enables { puts "  $pin" }
 
 report_worst_slack -max
 report_worst_slack -min
@@ -255,6 +258,7 @@ puts $line
 puts ""
 puts [format "%-28s %10d" "register clock pins" $register_pins]
 puts [format "%-28s %10d" "  without a clock edge" [llength $unclocked]]
+puts [format "%-28s %10d" "constant gate enables freed" [llength $freed_enables]]
 foreach pin [lrange $unclocked 0 4] { puts "  no clock edge at $pin" }
 
 for {set source 0} {$source < 7} {incr source} {

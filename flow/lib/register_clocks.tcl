@@ -61,3 +61,26 @@ proc registers_without_clock {} {
   }
   return [list $checked $missing]
 }
+
+# A clock gate whose enable pin holds a constant passes no clock in the
+# timer, whatever its test enable: the arc from CLK to GCLK is disabled by
+# the constant, at 0 as at 1. In the array, tile 0's chain_in_valid is tied
+# low, which holds the enable of one gate in that tile's input chain at 0;
+# in shift the part clocks the registers behind it through the gate's test
+# enable, which the timer can't show (see hold_scan_enable_on_flops). Such
+# enables are taken off their nets in the session, so that the gate passes
+# the clock as one with a free enable and the registers behind it are timed
+# in every mode. In func those registers are never clocked in the part, so
+# their checks there are extra ones, never fewer. Returns the pins freed.
+proc free_constant_gate_enables {} {
+  set freed {}
+  foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
+    set pin [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
+    if {[llength $pin] != 1} { error "clock gate [get_full_name $gate] has no single ENA pin" }
+    if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+      lappend freed [get_full_name $pin]
+      sta::disconnect_pin_cmd $pin
+    }
+  }
+  return $freed
+}
