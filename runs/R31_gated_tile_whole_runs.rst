@@ -1,6 +1,6 @@
-=====================================================================
+==========================================================================================
 R31: gated tile and derived top, whole runs of both grades (release 1.4, not yet released)
-=====================================================================
+==========================================================================================
 
 What ran
 ========
@@ -68,23 +68,23 @@ Sign-off: SIGNOFF PASS on all six configurations in the whole runs.
 Figures against R29
 ===================
 
-==========================  ===========  ===========  ======================
-Figure                      R29          R31          Run
-==========================  ===========  ===========  ======================
-cgra_tile power             10.492 mW    7.942 mW     R31, fade531
-cgra_tile_1000 power        11.852 mW    8.934 mW     R31, fade531
-cgra_array power            137.049 mW   116.889 mW   R31, fade531
-cgra_array_eco power        137.061 mW   116.901 mW   R31, fade531
-cgra_array_1000 power       151.478 mW   128.157 mW   R31, fade531
-cgra_array_1000_eco power   151.492 mW   128.169 mW   R31, fade531
-tile die area               5,634 um2    5,236 um2    R31, fade531
-top die area                76,443.5 um2 72,262 um2   R31, fade531
-cgra_array setup at SS      +126.4 ps    +107.8 ps    R31, fade531
-cgra_array hold at FF       +7.5 ps      +9.6 ps      R31, fade531
-cgra_array_1000 setup at SS +41.0 ps     +37.1 ps     R31, fade531
-cgra_tile setup at SS       +50.0 ps     +36.8 ps     R31, fade531
-cgra_tile_1000 setup at SS  +38.1 ps     +37.4 ps     R31, fade531
-==========================  ===========  ===========  ======================
+===========================  ============  ===========  ======================
+Figure                       R29           R31          Run
+===========================  ============  ===========  ======================
+cgra_tile power              10.492 mW     7.942 mW     R31, fade531
+cgra_tile_1000 power         11.852 mW     8.934 mW     R31, fade531
+cgra_array power             137.049 mW    116.889 mW   R31, fade531
+cgra_array_eco power         137.061 mW    116.901 mW   R31, fade531
+cgra_array_1000 power        151.478 mW    128.157 mW   R31, fade531
+cgra_array_1000_eco power    151.492 mW    128.169 mW   R31, fade531
+tile die area                5,634 um2     5,236 um2    R31, fade531
+top die area                 76,443.5 um2  72,262 um2   R31, fade531
+cgra_array setup at SS       +126.4 ps     +107.8 ps    R31, fade531
+cgra_array hold at FF        +7.5 ps       +9.6 ps      R31, fade531
+cgra_array_1000 setup at SS  +41.0 ps      +37.1 ps     R31, fade531
+cgra_tile setup at SS        +50.0 ps      +36.8 ps     R31, fade531
+cgra_tile_1000 setup at SS   +38.1 ps      +37.4 ps     R31, fade531
+===========================  ============  ===========  ======================
 
 The 900 MHz tops meet their power goals of 128.214 and 128.225 mW.
 
