@@ -98,9 +98,15 @@ Failed steps and what was done
   its enable is constant, at 0 as at 1, whatever the test enable. Commit
   35abc21 frees such enables in the flat timing and exception count
   sessions (tests/register_clocks shows the check failing on the tied
-  enable and passing with it freed). The flat timing steps are being run
-  again on this run's databases with that script; their result is not in
-  this record.
+  enable and passing with it freed). The flat timing steps were run again
+  on this run's databases with that script (make flat-timing, both grades,
+  with and without ECO=1, at 35abc21): six gate enables were freed in every
+  mode (tile 0's clockgate$_70 and $_71, tile 7's $_66 to $_69), and the
+  count fell from 108 to 36 of 38,393 (38,398 on the ECO tops) in every
+  mode and corner, so the step still fails. The 36 are tile 7's output
+  chain registers u_chain_out.out_data, behind clockgate$_68 and $_69,
+  which were among the gates freed; why the timer still passes no clock
+  through them has not been read. Open.
 - check-targets and eco-check-targets, both grades: "channel width against
   plan 10.008 to 10.056 um, 10 um within one site". The widest channel is
   0.002 um over one 0.054 um site, from the new tile outline of 72.36 um.
