@@ -105,8 +105,12 @@ Failed steps and what was done
   count fell from 108 to 36 of 38,393 (38,398 on the ECO tops) in every
   mode and corner, so the step still fails. The 36 are tile 7's output
   chain registers u_chain_out.out_data, behind clockgate$_68 and $_69,
-  which were among the gates freed; why the timer still passes no clock
-  through them has not been read. Open.
+  which were among the gates freed; their enable is an inverter output
+  held at 1 by tile 7's chain_out_ready. The same 36 are left on the
+  tile's routed netlist alone in the timer, with chain_out_ready held at 1
+  and scan_en at 0, in a few seconds: after the freeing, ENA of both gates
+  reads X and their CLK to GCLK arcs are not among the disabled edges, yet
+  no clock reaches the registers. The cause has not been found. Open.
 - check-targets and eco-check-targets, both grades: "channel width against
   plan 10.008 to 10.056 um, 10 um within one site". The widest channel is
   0.002 um over one 0.054 um site, from the new tile outline of 72.36 um.
