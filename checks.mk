@@ -81,7 +81,7 @@ register-clocks-cases:
 	@status=0; for case in port flops freed; do \
 	  log=build/checks/register_clocks_$$case.log; \
 	  CASE=$$case sta -no_splash -exit tests/register_clocks/check.tcl > $$log 2>&1; \
-	  printf "%-6s %s, %s\n" $$case "$$(grep '^unclocked:' $$log)" "$$(grep '^si to f0:' $$log)"; \
+	  printf "%-6s %s, %s\n" $$case "$$(grep '^unclocked:' $$log)" "$$(grep '^si to' $$log | paste -sd ' ')"; \
 	  tail -1 $$log | grep -qx PASS || { echo "register clock case $$case: see $$log"; status=1; }; \
 	done; exit $$status
 

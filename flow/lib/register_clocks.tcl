@@ -71,16 +71,35 @@ proc registers_without_clock {} {
 # enables are taken off their nets in the session, so that the gate passes
 # the clock as one with a free enable and the registers behind it are timed
 # in every mode. In func those registers are never clocked in the part, so
-# their checks there are extra ones, never fewer. Returns the pins freed.
+# their checks there are extra ones, never fewer. In tile 7 of the array,
+# chain_out_ready is tied high, which holds the enables of two gates of its
+# output chain at 1.
+#
+# The timer updates its constants incrementally when a pin is taken off its
+# net, and a gate whose enable had been 1 kept passing only the falling edge
+# of its clock after it (36 registers of tile 7's output chain in R31's flat
+# timing, and f2 of tests/register_clocks). A case analysis set and taken
+# off again on a freed pin makes it propagate every constant again, which
+# clears that. Returns the pins freed.
 proc free_constant_gate_enables {} {
   set freed {}
   foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
     set pin [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
     if {[llength $pin] != 1} { error "clock gate [get_full_name $gate] has no single ENA pin" }
     if {[sta::pin_sim_logic_value $pin] in {0 1}} {
-      lappend freed [get_full_name $pin]
+      lappend freed $pin
       sta::disconnect_pin_cmd $pin
     }
   }
-  return $freed
+  if {[llength $freed]} {
+    set pin [lindex $freed 0]
+    set_case_analysis 0 $pin
+    unset_case_analysis $pin
+  }
+  foreach pin $freed {
+    if {[sta::pin_sim_logic_value $pin] ne "X"} {
+      error "clock gate enable [get_full_name $pin] still reads [sta::pin_sim_logic_value $pin] after it was freed"
+    }
+  }
+  return [lmap pin $freed { get_full_name $pin }]
 }

@@ -1,16 +1,19 @@
 # ============================================================================
 # check.tcl : the register clock check of the flat timing sessions on a
-# two-gate netlist in shift
+# three-gate netlist in shift
 # ============================================================================
 #
 # CASE=port    scan_en held at the port, as the sessions of releases 1.0 to
-#              1.3 had it: both flops must be reported without a clock edge
+#              1.3 had it: all three flops must be reported without a clock
+#              edge
 # CASE=flops   scan_en held on the flops' SE pins, the gates' enables left
-#              as they are: f0, behind the tied enable, must be reported
+#              as they are: f0 and f2, behind the enables tied low and high,
+#              must be reported
 # CASE=freed   as flops, with the constant enables taken off their nets:
-#              no flop may be reported, and f0's scan input must be timed
-# Prints "unclocked: PINS" and "si to f0: SLACK", and PASS or FAIL on what
-# the case expects.
+#              no flop may be reported, and the scan inputs of f0 and f2
+#              must be timed
+# Prints "unclocked: PINS", "si to f0: SLACK" and "si to f2: SLACK", and
+# PASS or FAIL on what the case expects.
 
 suppress_msg 1212
 source flow/lib/cells.tcl
@@ -24,8 +27,8 @@ set_case_analysis 1 [get_ports scan_en]
 
 set case $::env(CASE)
 switch $case {
-  port   { set expected {f0/CLK f1/CLK} }
-  flops  { hold_scan_enable_on_flops; set expected {f0/CLK} }
+  port   { set expected {f0/CLK f1/CLK f2/CLK} }
+  flops  { hold_scan_enable_on_flops; set expected {f0/CLK f2/CLK} }
   freed  { hold_scan_enable_on_flops; puts "freed: [free_constant_gate_enables]"; set expected {} }
   default { puts "CASE is port, flops or freed, not $case"; puts FAIL; exit 1 }
 }
@@ -33,9 +36,11 @@ lassign [registers_without_clock] checked unclocked
 set unclocked [lsort $unclocked]
 puts "checked: $checked"
 puts "unclocked: $unclocked"
-set path [lindex [find_timing_paths -to [get_pins f0/SI] -path_delay max] 0]
-set slack [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
-puts "si to f0: $slack"
-set ok [expr {$checked == 2 && $unclocked eq $expected}]
-if {$case eq "freed" && $slack eq "none"} { set ok 0 }
+set ok [expr {$checked == 3 && $unclocked eq $expected}]
+foreach flop {f0 f2} {
+  set path [lindex [find_timing_paths -to [get_pins $flop/SI] -path_delay max] 0]
+  set slack [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
+  puts "si to $flop: $slack"
+  if {$case eq "freed" && $slack eq "none"} { set ok 0 }
+}
 puts [expr {$ok ? "PASS" : "FAIL"}]
