@@ -18,7 +18,7 @@ proc instances_of {master} {
 proc place_on_tracks {name x y orientation} {
   set block [ord::get_db_block]
   set core  [$block getCoreArea]
-  set step  0.048
+  set step  $::track_step
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
   set box [[$block findInst $name] getBBox]
   set x [um [$box xMin]]
@@ -40,7 +40,13 @@ set core_left   [um [$core xMin]]
 set core_bottom [um [$core yMin]]
 set core_top    [um [$core yMax]]
 
-set column_pitch [expr {$tile_width + $channel}]
+# place_macro moves each macro onto the M4 track grid (0.048 um), so a column
+# pitch off that grid gives channels that differ by up to one step (10.008
+# to 10.056 um in R31). The pitch is taken to the nearest whole number of
+# steps from a 10 um channel, so that every tile moves by the same amount
+# and every channel has one width.
+set track_step   0.048
+set column_pitch [expr {round(($tile_width + 10.0) / $track_step) * $track_step}]
 set first_column [expr {$core_left + $west_strip}]
 
 # ----------------------------------------------------------------------------
