@@ -274,6 +274,50 @@ power-breakdown-negative:
 	tail -n 1 $(POWER_NEGATIVE)/dropped_instance.log $(POWER_NEGATIVE)/dropped_clock_pin.log; \
 	test $$status = 0 && echo "the power breakdown rejected both bad inputs"; exit $$status
 
+# Each level of the grade against release 1.3 (R29), by group and unit. R29's
+# breakdowns were kept as the tables of its run record, so the before side
+# is read from them (power_compare.py --before-record). Run after make
+# power-breakdown of the same grade, with and without ECO=1.
+.PHONY: power-compare power-compare-negative
+
+R29_RECORD      := runs/R29_release_1_3.rst
+R29_TILE_TABLE  := $(if $(GRADE_SUFFIX),Table 7.,Table 4.)
+R29_TOP_TABLE   := $(if $(GRADE_SUFFIX),$(if $(ECO_SUFFIX),Table 9.,Table 8.),$(if $(ECO_SUFFIX),Table 6.,Table 5.))
+GRADE_LABEL     := $(if $(GRADE_SUFFIX),1$(comma)000 MHz,900 MHz)
+comma           := ,
+
+power-compare:
+	python3 scripts/power_compare.py --before-record $(R29_RECORD) --before-table "$(R29_TILE_TABLE)" \
+	  $(POWER_TABLES)/cgra_tile$(GRADE_SUFFIX).json \
+	  --title "Power of the $(GRADE_LABEL) tile (cgra_tile$(GRADE_SUFFIX)) in mW, R29 and this run" \
+	  > $(POWER_TABLES)/compare_cgra_tile$(GRADE_SUFFIX).rst
+	python3 scripts/power_compare.py --before-record $(R29_RECORD) --before-table "$(R29_TOP_TABLE)" \
+	  $(POWER_TABLES)/cgra_array$(GRADE_SUFFIX)$(ECO_SUFFIX).json \
+	  --title "Power of the $(GRADE_LABEL) top (cgra_array$(GRADE_SUFFIX)$(ECO_SUFFIX)) in mW, R29 and this run" \
+	  > $(POWER_TABLES)/compare_cgra_array$(GRADE_SUFFIX)$(ECO_SUFFIX).rst
+	@grep -h "^   total" $(POWER_TABLES)/compare_cgra_tile$(GRADE_SUFFIX).rst \
+	  $(POWER_TABLES)/compare_cgra_array$(GRADE_SUFFIX)$(ECO_SUFFIX).rst
+
+# A copy of R29's record with one group of its 900 MHz tile raised by
+# 0.1 mW, and a table title that is not there: both must be refused.
+power-compare-negative:
+	@mkdir -p build/power/negative
+	@sed 's/^   group: registers         1.476      1.511 /   group: registers         1.476      1.611 /' $(R29_RECORD) \
+	  > build/power/negative/R29_altered.rst
+	@! cmp -s $(R29_RECORD) build/power/negative/R29_altered.rst || { echo "the altered copy is unchanged"; exit 1; }
+	@status=0; \
+	python3 scripts/power_compare.py --before-record $(R29_RECORD) --before-table "Table 4." tests/power_compare/after.json \
+	  --title good > build/power/negative/good.log 2>&1 || { echo "R29's own table was refused"; cat build/power/negative/good.log; status=1; }; \
+	python3 scripts/power_compare.py --before-record build/power/negative/R29_altered.rst --before-table "Table 4." \
+	  tests/power_compare/after.json --title altered > build/power/negative/altered.log 2>&1 \
+	  && { echo "an altered table passed"; status=1; }; \
+	grep -q "the groups add up to" build/power/negative/altered.log || { echo "no sum error for the altered table"; status=1; }; \
+	python3 scripts/power_compare.py --before-record $(R29_RECORD) --before-table "Table 99." tests/power_compare/after.json \
+	  --title missing > build/power/negative/missing.log 2>&1 && { echo "a missing table passed"; status=1; }; \
+	grep -q "0 tables titled" build/power/negative/missing.log || { echo "no error for a missing table"; status=1; }; \
+	tail -q -n 1 build/power/negative/altered.log build/power/negative/missing.log; \
+	test $$status = 0 && echo "the power comparison read R29's table and refused both bad inputs"; exit $$status
+
 # The tile's power at the head of the sum chain (g_tile[0]), beside the
 # signed-off copy (g_tile[7]): a copy of the tile's configuration and design
 # file that names the head, run for the power check alone
