@@ -274,6 +274,27 @@ power-breakdown-negative:
 	tail -n 1 $(POWER_NEGATIVE)/dropped_instance.log $(POWER_NEGATIVE)/dropped_clock_pin.log; \
 	test $$status = 0 && echo "the power breakdown rejected both bad inputs"; exit $$status
 
+# Worst setup at SS and hold at FF into the tile's clock gate enables, in
+# each of the tile's modes, on its routed netlist. A session that can't read
+# its inputs or times no path fails, as the bad mode of the negative shows.
+.PHONY: gate-enable-paths gate-enable-paths-negative
+GATE_MODES := func shift capture
+
+gate-enable-paths:
+	@mkdir -p $(CHECKS)
+	@status=0; for mode in $(GATE_MODES); do for corner in slow fast; do \
+	  log=$(CHECKS)/gate_enables_$${mode}_$$corner.log; \
+	  MODE=$$mode CORNER=$$corner GRADE_SUFFIX=$(GRADE_SUFFIX) sta -no_splash -exit scripts/gate_enable_paths.tcl > $$log 2>&1; \
+	  grep '^gate enables' $$log; tail -1 $$log | grep -qx PASS || { echo "gate enables $$mode $$corner: see $$log"; status=1; }; \
+	done; done; exit $$status
+
+gate-enable-paths-negative:
+	@mkdir -p $(CHECKS)
+	@MODE=no_such_mode CORNER=slow GRADE_SUFFIX=$(GRADE_SUFFIX) sta -no_splash -exit scripts/gate_enable_paths.tcl \
+	  > $(CHECKS)/gate_enables_negative.log 2>&1; \
+	tail -1 $(CHECKS)/gate_enables_negative.log | grep -qx FAIL || { echo "a missing mode passed"; exit 1; }; \
+	echo "gate enable paths: a missing mode fails"
+
 # Each level of the grade against release 1.3 (R29), by group and unit. R29's
 # breakdowns were kept as the tables of its run record, so the before side
 # is read from them (power_compare.py --before-record). Run after make
