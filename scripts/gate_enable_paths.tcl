@@ -2,18 +2,9 @@
 # gate_enable_paths.tcl : worst paths into the tile's clock gate enables
 # ============================================================================
 #
-# One session a mode and corner, on the tile's routed netlist and SPEF: the
-# worst setup (slow corner) or hold (fast corner) check at the enable pins
-# of the tile's clock gates, synthesis' own (clockgate*) and the FMA's
-# (u_fma.u_clock_gate), with the endpoint, its startpoint and the slack;
-# group "internal" is synthesis' gates again, from the tile's own registers
-# alone, leaving out the paths from the tile's ports and their budgets.
-#
-#   MODE=func CORNER=slow GRADE_SUFFIX= sta -no_splash -exit scripts/gate_enable_paths.tcl
-#
-# Prints "gate enables MODE CORNER: N pins, worst SLACK ps at PIN from
-# START" for each group, and FAIL if an input is missing, no gate is found
-# or a group has no timed path.
+# Worst setup at SS or hold at FF at the enables of the tile's clock gates,
+# in one mode and corner. Group "internal" leaves out the paths from the
+# tile's ports and their budgets.
 
 suppress_msg 1212
 source flow/lib/cells.tcl
