@@ -27,7 +27,7 @@ HANDOFF_TOP_FILES  := $(addprefix $(HANDOFF_TOP)/cgra_array,.gds .lef .slow.lib 
 # never runs a stage of the layout flow, whatever the files' dates.
 # The release that the hand-off carries; it hands off the tile and the top
 # with release 1.2's ECO
-RELEASE := 1.3
+RELEASE := 1.4
 handoff:
 	$(MAKE) ECO=1 handoff-release
 
