@@ -334,6 +334,8 @@ repair_timing -setup -setup_margin 20
 report_hold_classes $reports/clock_hold_sized.rpt 10
 report_hold_examples $reports/clock_hold_examples.rpt 10 fast 3
 repair_timing -hold -hold_margin 10
+source flow/lib/port_buffers.tcl
+puts "clock: port buffers restored on [restore_port_buffers BUFx2_ASAP7_75t_L]"
 
 detailed_placement
 check_placement -verbose

@@ -42,6 +42,8 @@ set_dont_use $dont_use_cells
 repair_timing -setup -setup_margin 10
 set_dont_use $slvt_cells
 repair_timing -hold -hold_margin 10
+source flow/lib/port_buffers.tcl
+puts "route: port buffers restored on [restore_port_buffers BUFx2_ASAP7_75t_L]"
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 
