@@ -133,7 +133,7 @@ $(TOP)/place.odb: $(TOP)/place.stamp
 $(TOP)/clock.odb: export TILE_VIEWS := $(TILE_VIEWS)
 
 $(TOP)/clock.stamp: $(TOP)/place.odb $(TOP_LAYOUT) flow/cgra_array/clock.tcl flow/cgra_array/sram_budgets.tcl flow/cgra_array/clock_report.tcl \
-                    flow/lib/hold_classes.tcl flow/lib/scan_reorder.tcl \
+                    flow/lib/hold_classes.tcl flow/lib/scan_reorder.tcl flow/lib/port_buffers.tcl \
                     flow/cgra_array/axi_clock.tcl flow/lib/clock_arrivals.tcl FORCE
 	$(content_stamp)
 
@@ -165,7 +165,7 @@ $(TOP)/route.odb: $(TOP)/route.stamp
 else
 
 $(TOP)/route.stamp: $(TOP)/clock.odb $(TOP_LAYOUT) flow/cgra_array/route.tcl flow/cgra_array/sram_budgets.tcl flow/cgra_array/axi_clock.tcl \
-                    flow/lib/hold_classes.tcl \
+                    flow/lib/hold_classes.tcl flow/lib/port_buffers.tcl \
                     flow/lib/clock_arrivals.tcl FORCE
 	$(content_stamp)
 
