@@ -13,8 +13,9 @@ architecture, and rows SR-1 to SR-5 from the review of the changes that
 followed it. Where a later row changes an earlier fix, the later row holds.
 Rows MR-1 to MR-3 answer the mutants that survived sign-off. Rows EM-1 to EM-4
 come from the review of the release 1.2 change, which starts MBIST and reads
-its result over the AXI4-Lite port, and rows PR-1 to PR-5 from the review of
-the plan for the power recovery of release 1.3.
+its result over the AXI4-Lite port, rows PR-1 to PR-5 from the review of
+the plan for the power recovery of release 1.3, and rows GT-1 to GT-7 from
+the review of the plan for the clock-gated tile of release 1.4.
 
 
 1 Findings
@@ -253,6 +254,59 @@ Table 1. Review findings
 |       |          | ECO stage repairs no hold.                 | draw 0.06 mW at the 900 MHz top,     |                      |
 |       |          |                                            | R25).                                |                      |
 +-------+----------+--------------------------------------------+--------------------------------------+----------------------+
+| GT-1  | high     | Release 1.3 left the 900 MHz tops          | Synthesis' clock gates on the tile's | R32: 116.912 and     |
+|       |          | unsigned: the release bars of R29 failed   | holding registers in both grades (96 | 116.925 mW; whole    |
+|       |          | cgra_array and cgra_array_eco on the power | gates, at most 32 registers a gate), | runs PASS on all     |
+|       |          | goal alone, 137.049 and 137.061 mW against | the outline sized again at 260 rows, | six; release bars    |
+|       |          | 128.214 and 128.225 mW.                    | and the goals as filed.              | open                 |
++-------+----------+--------------------------------------------+--------------------------------------+----------------------+
+| GT-2  | medium   | The 1,000 MHz top's own clock tree grew to | Traced to the tree's 30 ps skew      | R30; R32: 337        |
+|       |          | 483 buffers against 288 (R27), 0.45 mW     | limit, which the part kept back for  | buffers at 1,000     |
+|       |          | more, with no traced cause.                | the tiles' early pins took up whole. | MHz, 340 at 900 MHz  |
+|       |          |                                            | The limit is a tenth of the period.  |                      |
++-------+----------+--------------------------------------------+--------------------------------------+----------------------+
+| GT-3  | medium   | R26's gates raised the tile's hold buffers | Read in the timer (commit 65515d9):  | R32: 860 hold        |
+|       |          | from 872 to 2,044.                         | scan shift hopping between the       | buffers at 900 MHz,  |
+|       |          |                                            | branches of two gates, which part    | 790 at 1,000 MHz     |
+|       |          |                                            | two levels below the root, gave      |                      |
+|       |          |                                            | 1,003 of the 1,209 scan-input hold   |                      |
+|       |          |                                            | misses. The chains take one gate's   |                      |
+|       |          |                                            | registers in a row.                  |                      |
++-------+----------+--------------------------------------------+--------------------------------------+----------------------+
+| GT-4  | high     | At about 345 um the grid script placed six | The columns and rows are those that  | R32: IR drop at 1.25 |
+|       |          | bump columns, not seven, and every supply  | fit with a bump's margin at each     | times the power      |
+|       |          | source of the four tops' configurations    | edge (7 x 4), and the sources are    | 2.15% at 900 MHz and |
+|       |          | fell between straps.                       | written from the grid; make          | 2.40% at 1,000 MHz,  |
+|       |          |                                            | power-sources checks them and        | under 3%             |
+|       |          |                                            | rejects a moved point.               |                      |
++-------+----------+--------------------------------------------+--------------------------------------+----------------------+
+| GT-5  | high     | A delay budget cannot hold the paths that  | No budget on those paths. The clock  | R30; R32: every lead |
+|       |          | start at an SRAM, whose slack is set by    | stage holds each SRAM's lead at SS   | over its floor, SRAM |
+|       |          | the SRAM's clock lead over its bank_word   | to at least its R29 floor, with a    | paths at 900 MHz     |
+|       |          | registers.                                 | feeder that may climb up to nine     | +855.2 ps against    |
+|       |          |                                            | levels.                              | +832.8 ps            |
++-------+----------+--------------------------------------------+--------------------------------------+----------------------+
+| GT-6  | medium   | An outline derived per run and per grade   | One even row count for both grades,  | R32: floorplan check |
+|       |          | could differ between the grades and move   | 260, written into the tile's         | 61.3% at 900 MHz,    |
+|       |          | the top, its bumps and its sources.        | floorplan script.                    | 62.1% at 1,000 MHz   |
++-------+----------+--------------------------------------------+--------------------------------------+----------------------+
+| GT-7  | high     | Flat shift timing held scan_en at the      | scan_en held on the scan flops' SE   | R32: 38,390 register |
+|       |          | port, and a clock gate whose test enable   | pins, gate enables held constant by  | clock pins timed in  |
+|       |          | is held at 1 passes no rising edge in the  | the top taken off their nets, and    | every mode at both   |
+|       |          | timer, so the registers behind every gate  | the session fails when a register    | corners; 28,624      |
+|       |          | went untimed with no error.                | clock pin gets no edge; it is seen   | untimed at the port  |
+|       |          |                                            | to fail with scan_en at the port.    |                      |
++-------+----------+--------------------------------------------+--------------------------------------+----------------------+
+
+The review of the clock-gated tile also checked these points, which hold.
+Eight tiles at about 8 mW bring the 900 MHz top some 10 mW under its goal,
+which covers a rise of the top's own tree. A 260-row tile keeps the top
+under its locked 77,000 um2, and the top's rows stay about a quarter used.
+The gates add no flops, so the chains' balance and lockup latches are
+unchanged, and gates on registers with a synchronous reset carry the reset
+in their enable, which the equivalence proof and the four-state reset check
+cover. The ECO finds its cells by query, and the top has no clock gates of
+its own from synthesis.
 
 The review of the release 1.2 change also checked these points, which hold.
 MBIST_RESULT reads a consistent status, because done and fail change at one
@@ -384,7 +438,7 @@ mbist_cpu, mbist_meet                   the two runs that the testbench patched 
                                         the ports; mbist_meet has the two requests meeting and requests across
                                         every reset. make eco-bench-rtl and eco-bench-netlist run both, each
                                         with a stuck SRAM bit too, on the patched RTL and the ECO's netlist
-R15 to R27                              the run records in runs/
+R15 to R32                              the run records in runs/
 ======================================  ==========================================================================
 
 In the stalls run, a dropped load beat puts a bubble at each offset from 0 to 4
