@@ -40,10 +40,10 @@ Beside the whole runs the machine ran three continuous-integration runs
 (``CI_CORES=2``; each passed), the power breakdowns of the finished
 configurations (one thread, about three minutes each) and the tile's gate
 enable report (seconds). The 900 MHz run took 109 min 20 s (17:35 to 19:25),
-the first 1,000 MHz run was stopped after 73 min, and the second took
+the first 1,000 MHz run was stopped after 75 min, and the second took
 112 min 22 s (20:42 to 22:35). The continuous-integration runs shared the
-machine with the whole runs, which made flat timing some 40% slower than
-in R31.
+machine with the whole runs, which made flat timing about half again as slow
+as in R31.
 
 1 Steps and memory
 ==================
@@ -84,12 +84,13 @@ The 1,000 MHz column is that grade's second run at ba0c85c, whose tile-flow
 step found every tile stage current; the first run's steps up to the
 top's sign-off took about the same time (``build/signoff/logs_1000_first``).
 
-The 900 MHz ``eco-frozen`` step failed: the ECO configuration's frozen
-list named the cells that the ECO had removed from R31's top, and the moved
-tiles gave those cells other names. ``make eco-frozen-write`` wrote the list
-again from the new record (31 exceptions) before the ECO top's sign-off
-started, which ran with it, and ``make eco-frozen`` then passed (commit
-42566e5). The 1,000 MHz list was written the same way in both of that grade's runs (43 exceptions each, commits 1c6cdb2 and 4973305).
+The 900 MHz ``eco-frozen`` step failed: the ECO configuration's frozen list
+named the cells that the ECO had removed from R31's top, and the moved
+tiles gave those cells other names. ``make eco-frozen-write`` wrote the
+list again from the new record (31 exceptions) before the ECO top's sign-
+off started, which ran with it, and ``make eco-frozen`` then passed (commit
+42566e5). The 1,000 MHz list was written the same way in both of that
+grade's runs (43 exceptions each, commits 1c6cdb2 and 4973305).
 
 2 Sign-off
 ==========
