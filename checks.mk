@@ -57,13 +57,16 @@ flat-timing-negative:
 
 # With scan_en held at the port in shift, the clock gates pass no rising edge
 # and the registers behind them go untimed. The shift session must then fail
-# on its clock check, and on nothing in its inputs.
+# on its clock check, and on nothing in its inputs. The registers that it
+# leaves without an edge are counted by unit.
 flat-timing-untimed-negative:
 	@mkdir -p $(CHECKS)
 	@log=$(CHECKS)/flat_untimed_negative.log; status=0; \
 	MODE=shift CORNER=slow SCAN_EN_CASE=port FLAT_SDC=$(TOP_SDC_DIR)/shift.sdc $(FLAT_INPUTS) \
+	  UNCLOCKED_LIST=$(CHECKS)/flat_untimed_negative.pins \
 	  sta -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $$log 2>&1; \
 	grep -A6 '^register clock pins' $$log; \
+	python3 scripts/untimed_units.py $(CHECKS)/flat_untimed_negative.pins || status=1; \
 	grep -Eq '^FAIL  register clocks: [1-9][0-9]* of [0-9]+ get no clock edge$$' $$log \
 	  || { echo "flat timing missed the registers without a clock edge, see $$log"; status=1; }; \
 	tail -1 $$log | grep -qx FAIL || { echo "flat timing did not fail, see $$log"; status=1; }; \
@@ -422,3 +425,19 @@ power-sources-negative: $(BASE_TOP)/scan.odb
 	  && { echo "a configuration with a moved point passed"; exit 1; } || true
 	@grep -q "^FAIL .*sources.VDD" $(POWER_NEGATIVE)/moved.log || { echo "no moved point reported"; exit 1; }
 	@echo "power-sources-negative: a moved source point rejected"
+
+# ----------------------------------------------------------------------------
+# Registers without a clock edge, counted by unit
+# ----------------------------------------------------------------------------
+
+# A short list must give its expected counts, and a list with a line that is
+# not a clock pin (a register's name with no pin) must be refused.
+.PHONY: untimed-units-negative
+untimed-units-negative:
+	@mkdir -p build/untimed_units
+	@python3 scripts/untimed_units.py tests/untimed_units/good.pins > build/untimed_units/good.txt
+	@diff tests/untimed_units/good.expected build/untimed_units/good.txt
+	@if python3 scripts/untimed_units.py tests/untimed_units/bad.pins > build/untimed_units/bad.txt 2>&1; then \
+	  echo "a list with an unparsed line passed"; exit 1; fi
+	@grep -q "line 3 unparsed" build/untimed_units/bad.txt || { echo "no unparsed line reported"; exit 1; }
+	@echo "untimed-units-negative: the counts match and the bad list is refused"

@@ -75,7 +75,8 @@ ci-early-array: synth-top views-tile
 # ----------------------------------------------------------------------------
 
 ci-quick: ci-model ci-docs ci-tile ci-gate-tile ci-equiv mutant-proofs mutant-proofs-negative mbist-fault \
-          tile-merge tile-merge-mutant register-clocks-cases power-compare-negative
+          tile-merge tile-merge-mutant register-clocks-cases power-compare-negative \
+          untimed-units-negative
 
 ci: ci-quick
 	$(MAKE) eco-sources

@@ -261,6 +261,13 @@ puts [format "%-28s %10d" "  without a clock edge" [llength $unclocked]]
 puts [format "%-28s %10d" "constant gate enables freed" [llength $freed_enables]]
 foreach pin [lrange $unclocked 0 4] { puts "  no clock edge at $pin" }
 
+# Every register clock pin without a clock edge, one a line, when asked for
+if {[info exists ::env(UNCLOCKED_LIST)]} {
+  set handle [open $::env(UNCLOCKED_LIST) w]
+  foreach pin $unclocked { puts $handle $pin }
+  close $handle
+}
+
 for {set source 0} {$source < 7} {incr source} {
   set target [expr {$source + 1}]
   set hop [expr {$source == 3 ? "$source to $target (corridor)" : "$source to $target"}]
