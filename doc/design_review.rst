@@ -255,10 +255,10 @@ Table 1. Review findings
 |       |          |                                            | R25).                                |                      |
 +-------+----------+--------------------------------------------+--------------------------------------+----------------------+
 | GT-1  | high     | Release 1.3 left the 900 MHz tops          | Synthesis' clock gates on the tile's | R32: 116.912 and     |
-|       |          | unsigned: the release bars of R29 failed   | holding registers in both grades (96 | 116.925 mW; whole    |
-|       |          | cgra_array and cgra_array_eco on the power | gates, at most 32 registers a gate), | runs PASS on all     |
-|       |          | goal alone, 137.049 and 137.061 mW against | the outline sized again at 260 rows, | six; release bars    |
-|       |          | 128.214 and 128.225 mW.                    | and the goals as filed.              | open                 |
+|       |          | unsigned: the release bars of R29 failed   | holding registers in both grades (96 | 116.925 mW; R33:     |
+|       |          | cgra_array and cgra_array_eco on the power | gates, at most 32 registers a gate), | release bars PASS on |
+|       |          | goal alone, 137.049 and 137.061 mW against | the outline sized again at 260 rows, | all six              |
+|       |          | 128.214 and 128.225 mW.                    | and the goals as filed.              |                      |
 +-------+----------+--------------------------------------------+--------------------------------------+----------------------+
 | GT-2  | medium   | The 1,000 MHz top's own clock tree grew to | Traced to the tree's 30 ps skew      | R30; R32: 337        |
 |       |          | 483 buffers against 288 (R27), 0.45 mW     | limit, which the part kept back for  | buffers at 1,000     |

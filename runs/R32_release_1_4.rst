@@ -306,7 +306,9 @@ port, as the sessions of releases 1.0 to 1.3 did, and must fail: on the
 clock edge, every register behind a clock gate. On the release 1.3 900 MHz
 top (R29's databases, ungated tiles) the same session, when the check was
 written (commit 5b14b4b), reported 10,856 of 38,392: the registers behind
-the FMAs' own gates, which releases 1.0 to 1.3 left untimed in flat shift.
+the RTL's own clock gates, which releases 1.0 to 1.3 left untimed in flat
+shift. This record first named them the FMAs' alone; R33 (section 3)
+counts them by unit, and 3,440 of them are the top's.
 
 Table 8 gives the worst slack of the flat sessions (``build/checks*``).
 
@@ -550,7 +552,9 @@ the port buffer procedure (section 1). ``make handoff GRADE=900`` wrote the
 tile's timing views again, with the same SHA-256 as the inputs of the
 whole run's sign-off. The release bars (``make release-grades``, three
 queues of ``-j 5``) started at 22:40:58 with nothing else on the machine.
-Their results are not yet part of this record.
+They gave no verdict: the machine was replaced while they ran, and its
+build folders went with it. R33 built the release again from a clean clone
+and ran the release bars there.
 
 8 Not checked, and weak points
 ==============================

@@ -47,4 +47,5 @@ hold is the top's.
    R30   top, both   73d58dd      clock     +27.7       0         +10.0      n/a       n/a    see record
    R31   all six     fade531      whole     +36.8       0         +9.6       0         0      see record
    R32   all six     ba0c85c      whole     +36.8       0         +6.3       0         0      see record
+   R33   all six     4a2dc64      release   +36.8       0         +6.3       0         0      see record
    ====  ==========  ===========  ========  ==========  ========  =========  ========  =====  ===========
