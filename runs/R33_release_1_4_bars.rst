@@ -167,7 +167,217 @@ compares every figure with ``runs/signoff.csv``), and the ECO tops pass one
 more than the base tops (frozen). The memory column is the peak resident
 memory of each run's largest process (``build/signoff/release_logs``).
 
-5 Own checks
+5 Power and area against release 1.3
+====================================
+
+Tables 5 to 10 give each level's power by group and unit at the sustained
+window, release 1.3 (R29) against this run, as ``make power-breakdown`` and
+``make power-compare`` wrote them from this run's sign-off runs (R29's side
+read from the After column of R29's record). The registers' clock pins
+count under clock network, in their unit. They equal R32's Tables 9 to 14
+row for row. No level of either grade draws more than in release 1.3: the
+900 MHz top 116.912 mW against 137.049 mW and its ECO top 116.925 against
+137.061 mW, under their goals of 128.214 and 128.225 mW; the 1,000 MHz top
+127.762 against 151.478 mW.
+
+.. table:: Table 5. Power of the 900 MHz tile (cgra_tile) in mW, R29 and this run
+
+   =======================  =========  =========  =========
+   Row                      Before     After      Change
+   =======================  =========  =========  =========
+   total                    10.492     7.942      -2.550
+   group: clock network     5.711      3.422      -2.289
+   group: registers         1.511      1.274      -0.237
+   group: combinational     3.270      3.246      -0.024
+   group: macros            0.000      0.000      +0.000
+   unit: PE0 accumulators   0.298      0.109      -0.189
+   unit: PE0 adder path     0.971      0.968      -0.003
+   unit: PE0 context store  0.894      0.037      -0.857
+   unit: PE0 control        0.165      0.149      -0.016
+   unit: PE0 multiplier     0.804      0.823      +0.019
+   unit: PE0 switchbox      0.352      0.349      -0.003
+   unit: PE1 accumulators   0.292      0.127      -0.165
+   unit: PE1 adder path     0.965      0.975      +0.010
+   unit: PE1 context store  0.894      0.037      -0.857
+   unit: PE1 control        0.154      0.140      -0.014
+   unit: PE1 multiplier     0.881      0.864      -0.017
+   unit: PE1 switchbox      0.364      0.356      -0.008
+   unit: chain buffers      0.179      0.095      -0.084
+   unit: clock tree         1.513      1.302      -0.211
+   unit: context read-back  0.039      0.039      -0.000
+   unit: hold buffers       0.204      0.222      +0.018
+   unit: merge              0.710      0.588      -0.122
+   unit: physical cells     0.000      0.000      +0.000
+   unit: repair buffers     0.496      0.457      -0.039
+   unit: tile control       0.317      0.306      -0.011
+   =======================  =========  =========  =========
+
+.. table:: Table 6. Power of the 900 MHz top (cgra_array) in mW, R29 and this run
+
+   ==================================  =========  =========  =========
+   Row                                 Before     After      Change
+   ==================================  =========  =========  =========
+   total                               137.049    116.912    -20.137
+   group: clock network                5.639      5.711      +0.072
+   group: registers                    1.322      1.321      -0.001
+   group: combinational                1.492      1.684      +0.192
+   group: macros                       128.596    108.195    -20.401
+   unit: MBIST controller              0.209      0.197      -0.012
+   unit: SRAMs                         44.659     44.657     -0.002
+   unit: TAP                           0.004      0.004      -0.000
+   unit: address generators            0.249      0.243      -0.006
+   unit: clock tree                    2.336      2.408      +0.072
+   unit: hold buffers                  0.014      0.063      +0.049
+   unit: load port                     0.032      0.032      +0.000
+   unit: physical cells                0.000      0.000      +0.000
+   unit: register block and AXI slave  0.524      0.523      -0.001
+   unit: repair buffers                0.956      1.097      +0.141
+   unit: resets                        0.014      0.014      -0.000
+   unit: result buffer                 0.124      0.124      +0.000
+   unit: scan lockup latches           0.002      0.001      -0.001
+   unit: sequencer                     0.529      0.527      -0.002
+   unit: spine                         3.461      3.484      +0.023
+   unit: tiles                         83.937     63.538     -20.399
+   unit: unplaced                      0.000      0.000      +0.000
+   ==================================  =========  =========  =========
+
+.. table:: Table 7. Power of the 900 MHz top (cgra_array_eco) in mW, R29 and this run
+
+   ==================================  =========  =========  =========
+   Row                                 Before     After      Change
+   ==================================  =========  =========  =========
+   total                               137.061    116.925    -20.136
+   group: clock network                5.650      5.722      +0.072
+   group: registers                    1.323      1.322      -0.001
+   group: combinational                1.493      1.686      +0.193
+   group: macros                       128.596    108.195    -20.401
+   unit: MBIST controller              0.212      0.200      -0.012
+   unit: SRAMs                         44.659     44.657     -0.002
+   unit: TAP                           0.004      0.004      -0.000
+   unit: address generators            0.249      0.243      -0.006
+   unit: clock tree                    2.340      2.413      +0.073
+   unit: hold buffers                  0.014      0.063      +0.049
+   unit: load port                     0.032      0.032      +0.000
+   unit: physical cells                0.000      0.000      +0.000
+   unit: register block and AXI slave  0.527      0.527      -0.000
+   unit: repair buffers                0.956      1.098      +0.142
+   unit: resets                        0.014      0.014      -0.000
+   unit: result buffer                 0.124      0.124      +0.000
+   unit: scan lockup latches           0.002      0.001      -0.001
+   unit: sequencer                     0.529      0.527      -0.002
+   unit: spine                         3.462      3.484      +0.022
+   unit: tiles                         83.937     63.538     -20.399
+   unit: unplaced                      0.000      0.000      +0.000
+   ==================================  =========  =========  =========
+
+.. table:: Table 8. Power of the 1,000 MHz tile (cgra_tile_1000) in mW, R29 and this run
+
+   =======================  =========  =========  =========
+   Row                      Before     After      Change
+   =======================  =========  =========  =========
+   total                    11.852     8.934      -2.918
+   group: clock network     6.422      3.660      -2.762
+   group: registers         1.686      1.454      -0.232
+   group: combinational     3.744      3.820      +0.076
+   group: macros            0.000      0.000      +0.000
+   unit: PE0 accumulators   0.328      0.121      -0.207
+   unit: PE0 adder path     1.075      1.128      +0.053
+   unit: PE0 context store  0.989      0.041      -0.948
+   unit: PE0 control        0.184      0.163      -0.021
+   unit: PE0 multiplier     0.920      0.980      +0.060
+   unit: PE0 switchbox      0.391      0.404      +0.013
+   unit: PE1 accumulators   0.322      0.125      -0.197
+   unit: PE1 adder path     1.084      1.134      +0.050
+   unit: PE1 context store  0.987      0.041      -0.946
+   unit: PE1 control        0.170      0.155      -0.015
+   unit: PE1 multiplier     0.998      0.987      -0.011
+   unit: PE1 switchbox      0.419      0.416      -0.003
+   unit: chain buffers      0.200      0.107      -0.093
+   unit: clock tree         1.777      1.312      -0.465
+   unit: context read-back  0.043      0.043      -0.000
+   unit: hold buffers       0.245      0.260      +0.015
+   unit: merge              0.785      0.650      -0.135
+   unit: physical cells     0.000      0.000      +0.000
+   unit: repair buffers     0.580      0.522      -0.058
+   unit: tile control       0.358      0.346      -0.012
+   =======================  =========  =========  =========
+
+.. table:: Table 9. Power of the 1,000 MHz top (cgra_array_1000) in mW, R29 and this run
+
+   ==================================  =========  =========  =========
+   Row                                 Before     After      Change
+   ==================================  =========  =========  =========
+   total                               151.478    127.762    -23.716
+   group: clock network                6.593      6.284      -0.309
+   group: registers                    1.426      1.429      +0.003
+   group: combinational                1.815      1.766      -0.049
+   group: macros                       141.644    118.283    -23.361
+   unit: MBIST controller              0.227      0.224      -0.003
+   unit: SRAMs                         46.825     46.810     -0.015
+   unit: TAP                           0.004      0.004      -0.000
+   unit: address generators            0.272      0.272      +0.000
+   unit: clock tree                    2.931      2.616      -0.315
+   unit: hold buffers                  0.011      0.036      +0.025
+   unit: load port                     0.035      0.035      +0.000
+   unit: physical cells                0.000      0.000      +0.000
+   unit: register block and AXI slave  0.579      0.578      -0.001
+   unit: repair buffers                1.231      1.173      -0.058
+   unit: resets                        0.015      0.015      +0.000
+   unit: result buffer                 0.137      0.135      -0.002
+   unit: scan lockup latches           0.002      0.002      -0.000
+   unit: sequencer                     0.585      0.587      +0.002
+   unit: spine                         3.806      3.801      -0.005
+   unit: tiles                         94.819     71.473     -23.346
+   unit: unplaced                      0.000      0.000      +0.000
+   ==================================  =========  =========  =========
+
+.. table:: Table 10. Power of the 1,000 MHz top (cgra_array_1000_eco) in mW, R29 and this run
+
+   ==================================  =========  =========  =========
+   Row                                 Before     After      Change
+   ==================================  =========  =========  =========
+   total                               151.492    127.775    -23.717
+   group: clock network                6.604      6.294      -0.310
+   group: registers                    1.427      1.431      +0.004
+   group: combinational                1.816      1.767      -0.049
+   group: macros                       141.644    118.283    -23.361
+   unit: MBIST controller              0.231      0.228      -0.003
+   unit: SRAMs                         46.825     46.810     -0.015
+   unit: TAP                           0.004      0.004      -0.000
+   unit: address generators            0.272      0.272      +0.000
+   unit: clock tree                    2.936      2.620      -0.316
+   unit: hold buffers                  0.011      0.036      +0.025
+   unit: load port                     0.035      0.035      +0.000
+   unit: physical cells                0.000      0.000      +0.000
+   unit: register block and AXI slave  0.583      0.582      -0.001
+   unit: repair buffers                1.231      1.173      -0.058
+   unit: resets                        0.015      0.015      +0.000
+   unit: result buffer                 0.137      0.135      -0.002
+   unit: scan lockup latches           0.002      0.002      -0.000
+   unit: sequencer                     0.585      0.587      +0.002
+   unit: spine                         3.807      3.802      -0.005
+   unit: tiles                         94.819     71.473     -23.346
+   unit: unplaced                      0.000      0.000      +0.000
+   ==================================  =========  =========  =========
+
+Table 11 gives the areas that sign-off recorded (``die_area_um2``,
+``cell_area_um2`` in ``runs/signoff.csv``, which the release bars compare
+with each run), against R29's record.
+
+.. table:: Table 11. Die and standard-cell area (um2), R29 and this run
+
+   =====================  =============  =============  =============  =============
+   Configuration          Die, R29       Die, R33       Cells, R29     Cells, R33
+   =====================  =============  =============  =============  =============
+   cgra_tile              5,634.0        5,236.0        3,520.5        3,269.6
+   cgra_array             76,443.5       72,262.0       3,338.9        3,443.7
+   cgra_array_eco         76,443.5       72,262.0       3,350.4        3,457.6
+   cgra_tile_1000         5,634.0        5,236.0        3,546.0        3,327.2
+   cgra_array_1000        76,443.5       72,262.0       3,441.3        3,360.6
+   cgra_array_1000_eco    76,443.5       72,262.0       3,453.3        3,371.2
+   =====================  =============  =============  =============  =============
+
+6 Own checks
 ============
 
 In both grades, all passed: the scan chain tracer; the supply sources
@@ -181,7 +391,7 @@ patched RTL and on the ECO's netlist, a stuck SRAM bit found in both); the
 ECO frozen list against the ECO's record; and the target checks, 49 of 49
 on each 900 MHz top and 34 of 34 on each 1,000 MHz top.
 
-6 Hand-off
+7 Hand-off
 ==========
 
 ``make handoff`` built ``build/handoff`` and ``build/handoff_1000`` in the
@@ -196,7 +406,7 @@ files::
    900 MHz    cgra_tile.gds  a8f3c8b9c7fb32c8   cgra_array.gds  ad637d79e2e34663
    1,000 MHz  cgra_tile.gds  ac8c42aedd4ddf55   cgra_array.gds  5ef2bc73e100d0d8
 
-7 Not run or open
+8 Not run or open
 =================
 
 - The open and weak points of R32 (its section 8) stand: this run gave
