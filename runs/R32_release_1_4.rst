@@ -575,7 +575,9 @@ and ran the release bars there.
   and rest on the port budgets of the tile's constraints.
 - The top's own logic draws 0.26 mW more at 900 MHz than in release 1.3
   (repair buffers +0.14, clock tree +0.07, hold buffers +0.05 mW); at
-  1,000 MHz it draws 0.36 mW less. The cause at 900 MHz was not traced. The level's power falls by 20.1 mW.
+  1,000 MHz it draws 0.36 mW less. The cause at 900 MHz was not traced in
+  this run (R33, section 8, traces it in part). The level's power falls by
+  20.1 mW.
 - The 10,856 untimed registers of release 1.3 were counted when the check
   was written, on R29's databases, which this machine no longer holds; they
   were not counted again in this run.

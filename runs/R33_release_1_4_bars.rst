@@ -406,10 +406,57 @@ files::
    900 MHz    cgra_tile.gds  a8f3c8b9c7fb32c8   cgra_array.gds  ad637d79e2e34663
    1,000 MHz  cgra_tile.gds  ac8c42aedd4ddf55   cgra_array.gds  5ef2bc73e100d0d8
 
-8 Not run or open
+8 The 900 MHz top's own logic against release 1.3
+=================================================
+
+R32 left untraced why the 900 MHz top's own logic draws 0.264 mW more than
+in release 1.3 (repair buffers +0.141, clock tree +0.072, hold buffers
++0.049 mW, Table 6). Release 1.3's 900 MHz tile and top were built again,
+after the release bars, in a clone of commit 337a721 (``make gds-tile
+views-tile-final`` and ``make final-top``, six threads; not signed off).
+Its top's tree came out with R29's 332 buffers and 253 leaves. Table 12
+sets its stage databases and logs against this run's.
+
+.. table:: Table 12. The 900 MHz top's buffers and clock by stage, release 1.3 (rebuilt at 337a721) and this run
+
+   =================================================  ===============  ===============
+   Figure                                             Release 1.3      This run
+   =================================================  ===============  ===============
+   Tile's own clock latency at SS (view)              164.5 ps         195.9 ps
+   Top's registers, clock arrival at SS, mean         336.1 ps         361.3 ps
+   Top's registers, clock arrival spread at SS        70.5 ps          43.5 ps
+   Top's clk tree buffers (leaves)                    332 (253)        340 (246)
+   Placement's timing-driven repair, added area       246.8 um2        301.3 um2
+   Repair buffers after placement                     3,096            3,381
+   Worst setup at SS after the tree, before repair    +79.6 ps         -54.2 ps
+   Worst hold at FF after the tree, before repair     -43.4 ps         -49.2 ps
+   Endpoints under 10 ps of hold at FF, same point    2,063            2,262
+   Repair buffers after the clock stage               2,830            3,484
+   Hold buffers after the clock stage                 1,048            1,196
+   Hold buffers in the final netlist                  1,706            2,193
+   =================================================  ===============  ===============
+
+The repair buffers are counted by name in each stage's DEF, the other rows
+are read from the stages' logs and ``reports/clock_tree.rpt``. The gated
+tile reaches its registers 31.4 ps later than release 1.3's, so the top's
+tree, built to the tiles' latency, reaches the top's registers 25.2 ps
+later on average and with a narrower spread. After the tree the top missed
+setup at SS by 54.2 ps where release 1.3's had 79.6 ps to spare. The
+clock stage's repair then took this run's top from 3,381 repair buffers to
+3,484, where it took release 1.3's from 3,096 down to 2,830; placement's
+own repair had already left 285 more here. The extra hold buffers
+come mostly after the clock stage (658 added by routing's repair in
+release 1.3, 997 here). So the rise follows from the gated tile's later
+clock: a later and deeper top tree, tighter setup after it, and more
+repair. Which paths the clock stage repaired, and why placement's repair
+added 285 buffers under ideal clocks, were not read; the power of the
+rebuilt 1.3 top was not measured, as it was not signed off.
+
+9 Not run or open
 =================
 
 - The open and weak points of R32 (its section 8) stand: this run gave
-  the same figures wherever it was compared with R32 (section 2).
+  the same figures wherever it was compared with R32 (section 2). The rise
+  of the 900 MHz top's own logic is partly traced in section 8.
 - ``fakeram_256x64`` has no GDS and typical-only timing, so the SRAM paths
   and the top's views remain estimates.
