@@ -116,32 +116,33 @@ Table 3 gives the fields. Bits not listed read 0 and ignore writes.
 
 Table 3. Register fields
 
-=============  =======  ============  ======================================================================
-Register       Bits     Field         Meaning
-=============  =======  ============  ======================================================================
-STATUS         [2:0]    entries       queue entries including the running one, 0 to 4
-STATUS         [3]      busy          an entry running or queued, a result beat not yet accepted, or a term, bank beat or tile write in the last 15 cycles
-STATUS         [4]      mbist         MBIST running (the busy bit of MBIST_STATUS)
-STATUS         [5]      reset         the core or any tile is in reset
-STATUS         [6]      overwritten   banks overwritten by MBIST, the same bit as IRQ_STATUS[2]
-IRQ_STATUS     [0]      DONE          a job's last result beat was accepted on the result port
-IRQ_STATUS     [1]      ERROR         a PUSH was rejected
-IRQ_STATUS     [2]      BIST          an MBIST run started, from either request, so the banks are overwritten
-IRQ_STATUS     [3]      BIST_DONE     an MBIST run completed, from either request (an aborted run does not set it)
-IRQ_ENABLE     [3:0]    enable        irq = OR of (IRQ_STATUS and IRQ_ENABLE), registered in axi_clk
-FLAGS          [2:0]    flags         sticky OR of the flags of every result word that left tile 7
-TILE_FLAGS     [23:0]   tile t        bits [3t+2:3t] = status_flags of tile t
-PERF_TERMS     [31:0]   count         one per term issued to the array
-PERF_JOBS      [31:0]   count         one per DONE event
-PERF_BUSY      [31:0]   count         one per clk cycle with STATUS.busy = 1
-PERF_STALL     [31:0]   count         one per clk cycle in which a job has issued its first term but not its last, and issues no term
-MBIST_CONTROL  [0]      RUN           write 1 to request one run, write 0 to cancel the request or abort the run that it started, reads 1 from the write of 1 until that run completes, aborts or is cancelled
-MBIST_RESULT   [0]      DONE          the last run completed, as done of MBIST_STATUS
-MBIST_RESULT   [1]      BUSY          a run is in progress, as busy of MBIST_STATUS
-MBIST_RESULT   [9:2]    FAIL          bit 2+t: a read of SRAM t mismatched in the last completed run
-MBIST_RESULT   [10]     PENDING       the CPU's request waits for an idle array
-MBIST_RESULT   [11]     TAP_REQUEST   the TAP's request level after its synchronizer, which a core reset does not clear
-=============  =======  ============  ======================================================================
+==============  =======  ============  ======================================================================
+Register        Bits     Field         Meaning
+==============  =======  ============  ======================================================================
+STATUS          [2:0]    entries       queue entries including the running one, 0 to 4
+STATUS          [3]      busy          an entry running or queued, a result beat of a started job not yet accepted, wherever its sum is, or a term, bank beat or tile write in the last 15 cycles
+STATUS          [4]      mbist         MBIST running (the busy bit of MBIST_STATUS)
+STATUS          [5]      reset         the core or any tile is in reset
+STATUS          [6]      overwritten   banks overwritten by MBIST, the same bit as IRQ_STATUS[2]
+DESC0 to DESC2  [31:0]   word          read back as written
+IRQ_STATUS      [0]      DONE          a job's last result beat was accepted on the result port
+IRQ_STATUS      [1]      ERROR         a PUSH was rejected
+IRQ_STATUS      [2]      BIST          an MBIST run started, from either request, so the banks are overwritten
+IRQ_STATUS      [3]      BIST_DONE     an MBIST run completed, from either request (an aborted run does not set it)
+IRQ_ENABLE      [3:0]    enable        irq = OR of (IRQ_STATUS and IRQ_ENABLE), registered in axi_clk
+FLAGS           [2:0]    flags         sticky OR of the flags of every result word that left tile 7
+TILE_FLAGS      [23:0]   tile t        bits [3t+2:3t] = status_flags of tile t
+PERF_TERMS      [31:0]   count         one per term issued to the array
+PERF_JOBS       [31:0]   count         one per DONE event
+PERF_BUSY       [31:0]   count         one per clk cycle with STATUS.busy = 1
+PERF_STALL      [31:0]   count         one per clk cycle in which a job has issued its first term but not its last, and issues no term
+MBIST_CONTROL   [0]      RUN           write 1 to request one run, write 0 to cancel the request or abort the run that it started, reads 1 from the write of 1 until that run completes, aborts or is cancelled
+MBIST_RESULT    [0]      DONE          the last run completed, as done of MBIST_STATUS
+MBIST_RESULT    [1]      BUSY          a run is in progress, as busy of MBIST_STATUS
+MBIST_RESULT    [9:2]    FAIL          bit 2+t: a read of SRAM t mismatched in the last completed run
+MBIST_RESULT    [10]     PENDING       the CPU's request waits for an idle array
+MBIST_RESULT    [11]     TAP_REQUEST   the TAP's request level after its synchronizer, which a core reset does not clear
+==============  =======  ============  ======================================================================
 
 An entry counts in STATUS[2:0] until it retires: a job at the issue of its last
 term, a bank load when its last beat is written, and a tile write when it is
@@ -407,9 +408,9 @@ ready at the same edge on an idle array, one run starts and is recorded as the
 CPU's. That start also uses up the TAP's arming, so no second run follows while
 the TAP level stays at 1.
 
-IRQ_STATUS.BIST is set at every start and IRQ_STATUS.BIST_DONE at every
-completed run, from either request. An aborted run sets neither DONE nor
-BIST_DONE. Section 8.3 gives the outcome where a request meets the other
+For either request, IRQ_STATUS.BIST is set one cycle after every start, and
+IRQ_STATUS.BIST_DONE one cycle after DONE of every completed run. An aborted
+run sets neither DONE nor BIST_DONE. Section 8.3 gives the outcome where a request meets the other
 request, a reset or traffic.
 
 6.4 Start and done
@@ -657,17 +658,18 @@ rst_n with result beats waiting      result_valid falls and the beats are droppe
 rst_n during a bank load             load_ready falls, and the written beats stay in the banks
 rst_n, AXI ready signals             awready, wready and arready are low from the 6th clk edge after rst_n falls
 rst_n, handshake before ready falls  accepted in the first axi_clk cycle of the reset and answered with SLVERR
-rst_n with an AXI access accepted    answered with SLVERR, also a TILE window read taken at the reset edge
+rst_n with an AXI access accepted    OKAY if the register block took it before the last clk edge ahead of the fall, SLVERR if it took it after that edge or a TILE window read still waits for the cfg bus, and either response if it took it at that edge
 rst_n with a PUSH in flight          answered with OKAY or SLVERR, and the entry never runs as a job
 rst_n between AW and W of a write    the second half is held off by ready, then the write completes normally
 rst_n with B or R valid              the response stays valid until taken
 rst_n, new AXI requests              no AW, W or AR is accepted while the core or any tile is in reset
 rst_n during MBIST                   the run aborts and the status clears (Table 19)
 first cycle after rst_n ends         an AXI access is held off by ready until the AXI side sees the core and tiles out of reset, then completes with OKAY from reset values
+axi_rst_n, AXI port signals          irq, bvalid, rvalid and the ready signals take their reset values at the third axi_clk edge after axi_rst_n falls
 axi_rst_n during a write             abandoned with no response, but a write already passed to the core takes effect
 axi_rst_n during a read              abandoned with no response
 axi_rst_n, core side                 queued and running jobs, loads, results and every register continue unchanged
-axi_rst_n and irq                    irq is 0 during the reset and follows IRQ_STATUS and IRQ_ENABLE after it
+axi_rst_n and irq                    irq is 0 from the third axi_clk edge after axi_rst_n falls to the end of the reset, and follows IRQ_STATUS and IRQ_ENABLE after it
 axi_rst_n during MBIST               the run and a pending request go on (Table 19)
 first cycle after axi_rst_n ends     an access is accepted when the crossing has reopened, and completes normally
 jtag_trst_n during MBIST             the TAP's request drops, which aborts only a TAP run (Table 19)

@@ -241,7 +241,7 @@ the PE sums, the tile sum and the chain sum. The addition order
 is fixed, so the reference model and the RTL agree bit for bit:
 
 * PE sum: ((p0 + p1) + (p2 + p3)) + p4.
-* Tile sum: PE0 sum + PE1 sum.
+* Tile sum (reduce mode only): PE0 sum + PE1 sum.
 * Reduce chain word: the tile sum on the head tile, and chain_in + tile sum on
   every other tile.
 

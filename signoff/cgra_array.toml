@@ -91,7 +91,7 @@ reason = "registers are 32 bits wide, so the byte offset addr[1:0] is ignored, a
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
-reason = "lockup latches of the scan chains, one before each tile's scan_in and one where a chain leaves axi_clk flops"
+reason = "lockup latches of the scan chains, one where each chain that passes axi_clk flops leaves them for the clk flops"
 
 # Supply bumps stand on a 50 um pitch, VDD and VSS alternating in both
 # directions. Each bump feeds its net at the M9 straps under its 16 um pad,
