@@ -77,11 +77,13 @@ flat-timing-untimed-negative:
 # (tests/register_clocks): with scan_en held at the port it must report both
 # flops, with scan_en held on the flops it must report the flop behind the
 # gate whose enable is tied low, and with constant enables freed it must
-# report none and time that flop's scan input.
+# report none and time that flop's scan input. The check of the mode files'
+# scan enable must count the flops' SE pins held, and refuse a clock gate's
+# test enable held at 1.
 .PHONY: register-clocks-cases
 register-clocks-cases:
 	@mkdir -p build/checks
-	@status=0; for case in port flops freed; do \
+	@status=0; for case in port flops freed held leaky; do \
 	  log=build/checks/register_clocks_$$case.log; \
 	  CASE=$$case sta -no_splash -exit tests/register_clocks/check.tcl > $$log 2>&1; \
 	  printf "%-6s %s, %s\n" $$case "$$(grep '^unclocked:' $$log)" "$$(grep '^si to' $$log | paste -sd ' ')"; \

@@ -277,7 +277,11 @@ scan_out          strobed from 6 ns after each        not strobed
                   rising edge to the next edge
 ================  ==================================  ===========================================
 
-scan_en is held constant in every mode's constraints, so its transitions are
+The constraints of capture and the functional modes hold scan_en at its port.
+Those of shift hold it at 1 on every scan flop's SE pin and leave the port and
+the clock gates' test enables free, because a gate whose test enable is held
+at 1 passes no rising edge in the timer. Every register, the ones behind clock
+gates included, is therefore timed in shift. The transitions of scan_en are
 not timed. It is changed with the clocks stopped, at least one shift period
 before the next rising edge. The capture mode is timed at the functional
 clocks, 1.111 ns for clk and 2.222 ns for axi_clk (1.000 ns and 2.000 ns in the

@@ -136,7 +136,8 @@ foreach command {set_false_path set_multicycle_path set_max_delay set_min_delay 
 # ----------------------------------------------------------------------------
 
 if {$mode eq "shift"} {
-  puts "shift: scan_en held at 1 on [hold_scan_enable_on_flops] scan flop SE pins, clock gates free"
+  if {[catch { scan_enable_held_on_flops } held]} { fail "$sdc: $held" }
+  puts "shift: scan_en held at 1 on $held scan flop SE pins, clock gates free"
 }
 set freed_enables [free_constant_gate_enables]
 puts "clock gate enables held constant, taken off their nets: [llength $freed_enables]"

@@ -115,16 +115,25 @@ foreach line [split $sdc_messages \n] {
   }
 }
 
-# SCAN_EN_CASE=port leaves scan_en held at the port in shift, as flat timing
-# once had it, so that the clock check below can be seen to fail
+# The shift mode file holds scan_en on the scan flops' SE pins. SCAN_EN_CASE
+# =port holds it at the port as well, as the mode files of releases 1.0 to
+# 1.4 did, so that the clock check below can be seen to fail.
 set scan_en_case [expr {[info exists ::env(SCAN_EN_CASE)] ? $::env(SCAN_EN_CASE) : "flops"}]
 if {$scan_en_case ni {flops port}} {
   puts "flat timing: SCAN_EN_CASE is flops or port, not $scan_en_case"
   puts "FAIL"
   exit 1
 }
-if {$mode eq "shift" && $scan_en_case eq "flops"} {
-  puts "shift: scan_en held at 1 on [hold_scan_enable_on_flops] scan flop SE pins, clock gates free"
+if {$mode eq "shift"} {
+  if {[catch { scan_enable_held_on_flops } held]} {
+    lappend failures "constraint: $held"
+  } else {
+    puts "shift: scan_en held at 1 on $held scan flop SE pins, clock gates free"
+  }
+  if {$scan_en_case eq "port"} {
+    set_case_analysis 1 [get_ports scan_en]
+    puts "shift: scan_en also held at 1 at its port"
+  }
 }
 set freed_enables [free_constant_gate_enables]
 puts "clock gate enables held constant, taken off their nets: [llength $freed_enables]"

@@ -134,6 +134,14 @@ sources.VSS = [
 name   = ["clk", "axi_clk", "jtag_tck", "rst_n", "axi_rst_n", "jtag_trst_n"]
 driver = "BUFx2_ASAP7_75t_R"
 
+# In shift scan_en is free at its port and held on the scan flops, so its
+# port reaches the clock gates' test enables with the budget of scan_in
+[[timing.port]]
+name      = "scan_en"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["func", "capture", "mbist"]

@@ -54,8 +54,20 @@ switch $::cgra_mode {
 }
 # The tester holds test_mode for the whole of a mode
 set_case_analysis $test_mode_value [get_ports test_mode]
-# The tester holds scan_en high to shift and low to capture
-set_case_analysis $scan_en_value [get_ports scan_en]
+
+# The tester holds scan_en high to shift and low to capture. In shift the
+# level is set on the scan flops' SE pins and not at the port, because an ICG
+# whose SE is held at 1 passes no rising edge in the timer and would leave
+# every register behind a clock gate unclocked. The gates' test enables, which
+# hold the gates open in the part, are left free.
+if {$shift_mode} {
+  set scan_flops [concat [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"] \
+                         [get_cells -quiet -hierarchical -filter "ref_name =~ SDFL*"]]
+  if {![llength $scan_flops]} { error "shift mode: no scan flops to hold scan_en on" }
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+} else {
+  set_case_analysis $scan_en_value [get_ports scan_en]
+}
 
 # While March C- runs, the controller's run flag (u_mbist.active) holds every
 # SRAM wrapper on its BIST port, so mbist mode times only that port. The
@@ -145,6 +157,13 @@ set_input_delay {*}$core_outside -max $scan_budget $scan_inputs
 set_input_delay {*}$core_outside -min 0 $scan_inputs
 set_output_delay {*}$core_outside -max $scan_budget $scan_outputs
 set_output_delay {*}$core_outside -min 0 $scan_outputs
+
+# In shift, scan_en is held on the scan flops only, so from its port it
+# reaches the clock gates' test enables and takes the budget of scan_in
+if {$shift_mode} {
+  set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_en]
+  set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+}
 
 # ----------------------------------------------------------------------------
 # Asynchronous inputs and crossings

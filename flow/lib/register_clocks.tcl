@@ -17,6 +17,30 @@ proc hold_scan_enable_on_flops {} {
   return [llength $pins]
 }
 
+# The shift mode files hold scan_en at 1 on the scan flops' SE pins and leave
+# the port free. Returns the number of SE pins held, and fails where a scan
+# flop's SE is not at 1 or where a clock gate's SE is held at 1.
+proc scan_enable_held_on_flops {} {
+  set flops [concat [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"] \
+                    [get_cells -quiet -hierarchical -filter "ref_name =~ SDFL*"]]
+  if {![llength $flops]} { error "no scan flops to hold scan_en on" }
+  set pins [get_pins -of_objects $flops -filter "lib_pin_name == SE"]
+  set loose {}
+  foreach pin $pins {
+    if {[sta::pin_sim_logic_value $pin] ne "1"} { lappend loose [get_full_name $pin] }
+  }
+  if {[llength $loose]} {
+    error "[llength $loose] of [llength $pins] scan flop SE pins are not held at 1, [lindex $loose 0] first"
+  }
+  foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
+    set pin [get_pins -of_objects $gate -filter "lib_pin_name == SE"]
+    if {[sta::pin_sim_logic_value $pin] eq "1"} {
+      error "clock gate test enable [get_full_name $pin] is held at 1, which stops its clock"
+    }
+  }
+  return [llength $pins]
+}
+
 # Clock edges that a register's launch and checks use at its clock pin
 proc register_edges {vertex} {
   set edges {}
