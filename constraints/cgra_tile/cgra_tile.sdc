@@ -39,12 +39,14 @@ set_case_analysis $test_mode_value [get_ports test_mode]
 # level is set on the scan flops' SE pins and not at the port, because an ICG
 # whose SE is held at 1 passes no rising edge in the timer and would leave
 # every register behind a clock gate unclocked. The gates' test enables, which
-# hold the gates open in the part, are left free.
+# hold the gates open in the part, are left free. A netlist from before the
+# layout's scan swap has no scan flops, and nothing is held.
 if {$shift_mode} {
   set scan_flops [concat [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"] \
                          [get_cells -quiet -hierarchical -filter "ref_name =~ SDFL*"]]
-  if {![llength $scan_flops]} { error "shift mode: no scan flops to hold scan_en on" }
-  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+  if {[llength $scan_flops]} {
+    set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+  }
 } else {
   set_case_analysis $scan_en_value [get_ports scan_en]
 }
