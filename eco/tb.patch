@@ -1,5 +1,5 @@
 diff --git a/tb/cgra_array_tb.sv b/tb/cgra_array_tb.sv
-index a550f05..1664c51 100644
+index b7ca773..e9492dc 100644
 --- a/tb/cgra_array_tb.sv
 +++ b/tb/cgra_array_tb.sv
 @@ -240,6 +240,10 @@ module cgra_array_tb;
@@ -57,7 +57,7 @@ index a550f05..1664c51 100644
      axi_write(REG_PUSH, $urandom, response);
      if (!write_abandoned && response !== OKAY) fail($sformatf("load %0d push: response %0d", id, response));
    endtask
-@@ -2784,6 +2800,685 @@ module cgra_array_tb;
+@@ -2867,6 +2883,685 @@ module cgra_array_tb;
      check_counters();
    endtask
  
@@ -743,7 +743,7 @@ index a550f05..1664c51 100644
    // ==========================================================================
    // Main
    // ==========================================================================
-@@ -2839,6 +3534,7 @@ module cgra_array_tb;
+@@ -2922,6 +3617,7 @@ module cgra_array_tb;
      read_abandoned = 1'b0;
      core_resets = 0;
      last_w_edge = 0;
@@ -751,7 +751,7 @@ index a550f05..1664c51 100644
      entry_count = 0;
      jobs_completed = 0;
      traffic_stop = 1'b1;
-@@ -2852,7 +3548,17 @@ module cgra_array_tb;
+@@ -2935,7 +3631,17 @@ module cgra_array_tb;
        int seed;
        if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
      end
@@ -770,7 +770,7 @@ index a550f05..1664c51 100644
      fork
        begin
          #(watchdog_us * 1000.0);
-@@ -2884,6 +3590,8 @@ module cgra_array_tb;
+@@ -2967,6 +3673,8 @@ module cgra_array_tb;
        "mbist":       run_mbist();
        "axi":         run_axi();
        "fpspecial":   run_fpspecial();
