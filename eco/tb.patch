@@ -1,8 +1,8 @@
 diff --git a/tb/cgra_array_tb.sv b/tb/cgra_array_tb.sv
-index b7ca773..e9492dc 100644
+index 8a09d5a..56ae02e 100644
 --- a/tb/cgra_array_tb.sv
 +++ b/tb/cgra_array_tb.sv
-@@ -240,6 +240,10 @@ module cgra_array_tb;
+@@ -243,6 +243,10 @@ module cgra_array_tb;
  
    logic [63:0]  bank_word [TILES][256];
    bit           bank_known [TILES][256];
@@ -13,7 +13,7 @@ index b7ca773..e9492dc 100644
    logic [31:0]  context_word [TILES][2][16][2];
    logic [2:0]   tile_flags_model [TILES];
    logic [2:0]   flags_model;
-@@ -288,6 +292,12 @@ module cgra_array_tb;
+@@ -291,6 +295,12 @@ module cgra_array_tb;
        end
    endfunction
  
@@ -26,7 +26,7 @@ index b7ca773..e9492dc 100644
    function automatic logic [31:0] negated(logic [31:0] value);
      return {!value[31], value[30:0]};
    endfunction
-@@ -727,6 +737,7 @@ module cgra_array_tb;
+@@ -730,6 +740,7 @@ module cgra_array_tb;
    bit           read_abandoned;
    int           core_resets;
    longint       last_w_edge;
@@ -34,7 +34,7 @@ index b7ca773..e9492dc 100644
    event         ar_accepted;
    event         w_accepted;
    logic [31:0]  desc_cache [3];
-@@ -778,8 +789,12 @@ module cgra_array_tb;
+@@ -781,8 +792,12 @@ module cgra_array_tb;
        if (axi_bvalid === 1'b1 && !(aw_done && w_done))
          fail($sformatf("write %h: B valid before both AW and W were taken", address));
        if (axi_bvalid === 1'b1) begin
@@ -49,7 +49,7 @@ index b7ca773..e9492dc 100644
          b_seen = 1'b1;
        end else if (b_seen) begin
          fail($sformatf("write %h: bvalid fell before the response was taken", address));
-@@ -1113,6 +1128,7 @@ module cgra_array_tb;
+@@ -1116,6 +1131,7 @@ module cgra_array_tb;
        beat.address = address;
        load_beats.push_back(beat);
      end
@@ -57,7 +57,7 @@ index b7ca773..e9492dc 100644
      axi_write(REG_PUSH, $urandom, response);
      if (!write_abandoned && response !== OKAY) fail($sformatf("load %0d push: response %0d", id, response));
    endtask
-@@ -2867,6 +2883,685 @@ module cgra_array_tb;
+@@ -2965,6 +2981,685 @@ module cgra_array_tb;
      check_counters();
    endtask
  
@@ -743,7 +743,7 @@ index b7ca773..e9492dc 100644
    // ==========================================================================
    // Main
    // ==========================================================================
-@@ -2922,6 +3617,7 @@ module cgra_array_tb;
+@@ -3020,6 +3715,7 @@ module cgra_array_tb;
      read_abandoned = 1'b0;
      core_resets = 0;
      last_w_edge = 0;
@@ -751,7 +751,7 @@ index b7ca773..e9492dc 100644
      entry_count = 0;
      jobs_completed = 0;
      traffic_stop = 1'b1;
-@@ -2935,7 +3631,17 @@ module cgra_array_tb;
+@@ -3033,7 +3729,17 @@ module cgra_array_tb;
        int seed;
        if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
      end
@@ -770,7 +770,7 @@ index b7ca773..e9492dc 100644
      fork
        begin
          #(watchdog_us * 1000.0);
-@@ -2967,6 +3673,8 @@ module cgra_array_tb;
+@@ -3065,6 +3771,8 @@ module cgra_array_tb;
        "mbist":       run_mbist();
        "axi":         run_axi();
        "fpspecial":   run_fpspecial();
