@@ -403,14 +403,14 @@ Cycle  TMS  TDI  State               Action at the edge
 7      0    0    Shift-IR            bit 1
 8      0    0    Shift-IR            bit 2
 9      1    1    Exit1-IR            bit 3
-10     1    0    Update-IR
-11     0    0    Run-Test/Idle       MBIST_CONTROL selected
+10     1    0    Update-IR           MBIST_CONTROL selected at the falling edge
+11     0    0    Run-Test/Idle
 12     1    0    Select-DR-Scan
 13     0    0    Capture-DR
 14     0    0    Shift-DR            captures the request level, 0
 15     1    1    Exit1-DR            the request bit, 1, shifts in
-16     1    0    Update-DR
-17     0    0    Run-Test/Idle       the request rises
+16     1    0    Update-DR           the request rises at the falling edge
+17     0    0    Run-Test/Idle
 =====  ===  ===  ==================  ========================================================
 
 The request crosses into clk through a two-flop synchronizer. The run starts
@@ -418,8 +418,9 @@ at the second clk edge after the edge at which the first stage samples the
 request, performs 2,560 operations and sets done at the 2,565th edge after
 that first edge, which is 2.85 us at 900 MHz and 2.57 us at 1,000 MHz. The MBIST_STATUS synchronizers
 take two more jtag_tck edges. With clk at 900 MHz and jtag_tck at 20 ns, the
-tester stays in Run-Test/Idle for at least 145 jtag_tck cycles after cycle 17
-before it reads the status, or polls the status until done is 1.
+tester waits at least 145 jtag_tck cycles after the falling edge in cycle 16,
+in Run-Test/Idle, before it reads the status, or polls the status until done
+is 1.
 
 7.6 Reading the result through the TAP
 --------------------------------------

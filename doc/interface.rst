@@ -319,8 +319,9 @@ The flags of collect-mode words reach only the FLAGS register.
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads
 4'b0001, and after Test-Logic-Reset the instruction is IDCODE. Data registers
-shift LSB first out of jtag_tdo. Update-IR and Update-DR act at the rising edge
-of jtag_tck in the Update state. jtag_tdo changes on the falling edge and is
+shift LSB first out of jtag_tdo. Update-IR and Update-DR act at the falling edge
+of jtag_tck in the Update state, and Test-Logic-Reset sets the instruction and
+the request level by the falling edge in that state. jtag_tdo changes on the falling edge and is
 driven 0 outside Shift-IR and Shift-DR and while jtag_trst_n is low. Table 11
 lists the instructions.
 

@@ -326,7 +326,7 @@ Address generator (8)   load and compute addresses for one bank
 Spine                   pipelined buses along the central row for load data, broadcast, issue and cfg
 Sequencer               job queue, issue, spacing and result credits
 Load port               128-bit valid/ready, bank beats and stream beats
-Result buffer           16 beats in front of the 64-bit result port
+Result buffer           24 beats in front of the 64-bit result port
 AXI4-Lite slave         protocol and the clk to axi_clk crossing
 Register block          registers, PUSH, counters, the TILE window and the CPU's MBIST request
 MBIST controller        March C- on all eight SRAMs at once, one fail flag per SRAM, run for the TAP or the CPU
@@ -371,12 +371,15 @@ collide with the next job's. A bank job issues every term back to back once it
 has started, and a stream job starts only when its first beat, which carries
 four terms, is in the stream buffer.
 
-The result buffer holds 16 beats, with the output register in front of the
-result port in addition. The sequencer keeps 16 credits, one per buffer entry.
+The result buffer holds 24 beats, with the output register in front of the
+result port in addition. The sequencer keeps 24 credits, one per buffer entry.
 A job starts only when enough credits are free for all of its results (reduce 1
 beat, collect 8), takes them at its first term, and each beat accepted on the
-result port returns one. Results never wait for room, so chain_out_ready of
-tile 7 is tied to 1 and result_ready low never stalls the tiles. Beside tile 7,
+result port returns one. A collect job's last beat is accepted about 70 cycles
+after its last term, so three collect jobs hold credits at once when they
+follow each other at JOB_GAP, and 24 credits keep them JOB_GAP apart. Results
+never wait for room, so chain_out_ready of tile 7 is tied to 1 and result_ready
+low never stalls the tiles. Beside tile 7,
 a collector pairs collect words into beats, PE0's word in the low half, and a
 word with last set at an even position is a reduce sum. result_data is cleared
 whenever the output register empties.
