@@ -163,8 +163,8 @@ static in every mode.
 The array has one supply, VDD and VSS, and no power domains. Its supply
 enters through bumps that land on its M9 straps, which feed the grid below
 them. VDD and VSS bumps alternate in both directions on a 50 um pitch, with pads 16 um wide. The
-die of 357.48 by 213.84 um (both grades) carries 7 by 4 bumps, the first a VDD bump at
-(28.74, 31.92) um from the lower left corner, and the processor's bump pattern
+die of 346.68 by 208.44 um (both grades) carries 7 by 4 bumps, the first a VDD bump at
+(23.34, 29.22) um from the lower left corner, and the processor's bump pattern
 must land on them. Table 6 gives the grid.
 
 Table 6. Power grid of the array
@@ -218,7 +218,7 @@ M1 to M7 inside the array, and M8 and M9 carry only the supply.
 -------------------------
 
 A derivative that places the tile again must keep the rules of Table 8, on
-which the tile's port budgets rest. The tile is 75.06 um square with an even
+which the tile's port budgets rest. The tile is 72.36 um square with an even
 number of rows.
 
 Table 8. Tile placement rules
@@ -229,7 +229,7 @@ Item                   Rule
 Orientation            lower row flipped about x (FS), upper row mirrored (FN), so that every
                        south edge faces the central row of SRAMs and spine
 Chain direction        west to east in the lower row, east to west in the upper row
-Channels               10.044 um between tiles of a row (186 sites), 12 um at most, with no cells
+Channels               10.008 um between tiles of a row, 12 um at most, with no cells
 Corridor               the hop from the east end of the lower row to the upper row runs through
                        the east end of the central row, about 75 um with repeaters, so that
                        row is not blocked
@@ -243,7 +243,7 @@ SRAMs                  the bank of tile t in the column of tile t, its pin edge 
                        address generator
 =====================  ===========================================================================
 
-In the delivered array the column pitch is 85.104 um, a tile and a channel.
+In the delivered array the column pitch is 82.368 um, a tile and a channel.
 A strip of 19.98 um on the west side holds the ports and the control block,
 and the central row is 61.44 um high.
 

@@ -574,10 +574,10 @@ Table 15. Tile outline
 ==============================  ==============
 Item                            Value
 ==============================  ==============
-core side                       72.9 um
-rows                            270
-utilization at the floorplan    62.04%
-die side                        75.06 um
+core side                       70.2 um
+rows                            260
+utilization at the floorplan    61.30%
+die side                        72.36 um
 ==============================  ==============
 
 PE0 fills the west half and PE1 the east half, above a southern band that
@@ -820,7 +820,7 @@ Item                               Value
 CONTEXT_DEPTH                      16
 context bits per PE                16 x 46 = 736
 cgra_tile cells, synthesized       20,670 (commit 921ea64)
-cgra_tile core side                72.9 um (Table 15)
+cgra_tile core side                70.2 um (Table 15)
 cgra_array own cells, synthesized  14,115, of which 5,752 registers
 cgra_array flat cells              174,797
 =================================  ==========================================
