@@ -78,8 +78,8 @@ Table 1. Review findings
 |       |          | previous one.                              |                                      |                      |
 +-------+----------+--------------------------------------------+--------------------------------------+----------------------+
 | DR-9  | high     | With one sum per result beat, a covariance | Collect mode packs two sums per      | workload             |
-|       |          | job filled the 16-beat buffer and the next | beat, so the buffer holds two jobs.  |                      |
-|       |          | job waited, giving 12.8 FMAs per cycle.    |                                      |                      |
+|       |          | job filled the 16-beat buffer and the next | beat, and the buffer of 24 beats     |                      |
+|       |          | job waited, giving 12.8 FMAs per cycle.    | holds three collect jobs.            |                      |
 +-------+----------+--------------------------------------------+--------------------------------------+----------------------+
 | DR-10 | medium   | The shortest link needs about 43 ps plus   | The tile's constraints put minimum   | array sign-off       |
 |       |          | the flop's hold time at FF and offers 30   | delays on its west inputs and east   | timing (hold at FF,  |

@@ -286,8 +286,8 @@ stream buffer has room. It falls at the edge that takes an entry's last beat,
 and it is 0 while the core or any tile is in reset and while MBIST runs. A
 stream job of n terms takes exactly ceil(n/4) beats, and the unused lanes of its
 last beat are dropped. Stream beats are accepted as soon as the stream job is
-the running entry, before its first term and while it still waits for credits
-or for the spacing rule, into a buffer of 2 beats. The job's first term issues
+the running entry and no MBIST run is active, before its first term and while
+it still waits for credits or for the spacing rule, into a buffer of 2 beats. The job's first term issues
 only when its first beat is in that buffer.
 
 

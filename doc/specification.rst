@@ -353,8 +353,9 @@ descriptor formats are given in the interface document. The ordering rules are:
 * A tile write is sent no earlier than WRITE_GAP = 7 cycles after the previous
   job's last term, when that job's issue signals have reached every tile, and
   takes effect before any later job's first term.
-* Stream beats are accepted as soon as the stream job is the running entry,
-  before its first term, into a stream buffer of 2 beats.
+* Stream beats are accepted as soon as the stream job is the running entry and
+  no MBIST run is active, before its first term, into a stream buffer of 2
+  beats.
 
 The load port therefore never needs a tag, because bank beats and stream beats
 arrive in queue order.

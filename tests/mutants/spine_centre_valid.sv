@@ -320,12 +320,9 @@ module cgra_spine (
   assign beat_hop_control[0] = {beat_pair, beat_first, beat_start, beat_stride};
   assign beat_hop_data[0] = beat_data;
 
+  // No reset, so that a beat already taken reaches both banks of its pair through a core reset
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      beat_hop_valid[LAST_COLUMN:1] <= '0;
-    end else begin
-      beat_hop_valid[LAST_COLUMN:1] <= beat_hop_valid[LAST_COLUMN-1:0];
-    end
+    beat_hop_valid[LAST_COLUMN:1] <= beat_hop_valid[LAST_COLUMN-1:0];
   end
 
   always_ff @(posedge clk) begin
