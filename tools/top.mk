@@ -85,8 +85,9 @@ eco-sources: $(BASE_RTL:%=$(ECO_SOURCES)/%) $(ECO_SOURCES)/tb/cgra_array_tb.sv
 # ----------------------------------------------------------------------------
 
 # The macros' Liberty comes last, since the first library sets the units.
-# The TAP's flops with an asynchronous reset and its falling-edge output flop
-# are freed here, as no other level needs them.
+# The TAP's flops with an asynchronous reset and its falling-edge flops (jtag_tdo,
+# the instruction and the MBIST request) are freed here, as no other level
+# needs them.
 $(TOP_NETLIST): export MACRO_LIBS := $(TILE_VIEWS)/cgra_tile.slow.lib $(SRAM_LIB)
 $(TOP_NETLIST): export USE_CELLS  := DFFASRHQN* DFFLQ*
 
