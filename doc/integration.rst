@@ -189,16 +189,16 @@ budget is shared as in Table 7.
 Table 7. IR drop budget at the workload's power
 
 ==============  ==========  ===============  =================
-Level           Budget      900 MHz, R18     1,000 MHz, R19
+Level           Budget      900 MHz, R34     1,000 MHz, R34
 ==============  ==========  ===============  =================
-cgra_tile       0.5%        0.29%            0.29%
-cgra_array      1.8%        1.31%            1.40%
+cgra_tile       0.5%        0.32%            0.38%
+cgra_array      1.8%        1.40%            1.50%
 reserve         0.1%
-both, at 1.25x  3%          2.00%            2.11%
+both, at 1.25x  3%          2.16%            2.36%
 ==============  ==========  ===============  =================
 
-The workload draws 117.1 mW at 900 MHz (R18) and 128.4 mW at 1,000 MHz
-(R19), of which the eight tiles and eight SRAMs take most. Each SRAM counts as 3 mW, an estimate, since the abstract model
+The workload draws 116.95 mW at 900 MHz and 128.75 mW at 1,000 MHz
+(R34), of which the eight tiles and eight SRAMs take most. Each SRAM counts as 3 mW, an estimate, since the abstract model
 carries no power figures.
 
 
@@ -493,8 +493,8 @@ FF       hold    -0.8 to +0.3     -0.5 to +0.3
 9 Open items and estimates
 ==========================
 
-Both levels are signed off in both speed grades (R18, R19) and pass the
-release bars (R20). Table 15 lists what rests on an estimate or stays as
+Both levels are signed off in both speed grades, with the ECO top of
+release 1.2, and pass the release bars (R34). Table 15 lists what rests on an estimate or stays as
 it is.
 
 Table 15. Open items and estimates
@@ -507,11 +507,11 @@ SRAM model                       The SRAM is the kit's abstract model. Its timin
                                  array's timing views are estimates. Its GDS cell is empty.
 SRAM power                       3 mW for each SRAM, an estimate, in the power and IR drop figures.
 IDCODE                           The manufacturer field is 0 and must be set at integration.
-Hold buffers                     1,622 remain in the array at 900 MHz and 1,507 at 1,000 MHz (R18, R19),
+Hold buffers                     1,893 remain in the top at 900 MHz and 1,707 at 1,000 MHz (R34),
                                  set by the 30 ps port skew between clk and axi_clk, by the load port's
                                  minimum input delay of 0 against the derate spread of the tree, and by the
                                  10 ps repair margin on transfers with no logic between registers (R17).
-Flat hold at 1,000 MHz           +0.8 ps at FF on the load port's inputs in flat timing, against +7.0 ps in
-                                 the top's sign-off (R19).
+Flat hold at 1,000 MHz           +9.8 ps at FF in flat timing, against +9.7 ps in the top's sign-off
+                                 (R34), under the flow's 10 ps repair margin.
 Antenna                          Not checked, because the kit has no antenna rules.
 ===============================  ==========================================================================

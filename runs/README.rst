@@ -48,4 +48,5 @@ hold is the top's.
    R31   all six     fade531      whole     +36.8       0         +9.6       0         0      see record
    R32   all six     ba0c85c      whole     +36.8       0         +6.3       0         0      see record
    R33   all six     4a2dc64      release   +36.8       0         +6.3       0         0      see record
+   R34   all six     749b454      release   +27.7       0         +8.5       0         0      see record
    ====  ==========  ===========  ========  ==========  ========  =========  ========  =====  ===========
